@@ -40,7 +40,10 @@ module cbf_tb;
 
   int           stim_cycle [$];
   logic [130:0] stim_value [$];
-  logic [66:0]  expected [int];
+  // one entry per cycle, zero where no beat is expected; a dynamic array, since a read of
+  // a missing key of an associative array in Verilator inserts that key with a default
+  // value that +verilator+rand+reset randomizes
+  logic [66:0]  expected [];
   int           report_first [$];
 
   int  mismatches;
@@ -96,6 +99,8 @@ module cbf_tb;
     logic [63:0] data;
     fd = $fopen(path, "r");
     if (fd == 0) fail($sformatf("cannot open %s", path));
+    expected = new[cycles];
+    foreach (expected[i]) expected[i] = '0;
     expected_cycles = -1;
     while ($fgets(line, fd) > 0) begin
       if (line.len() < 2 || line.substr(0, 1) == "//") continue;
@@ -110,6 +115,7 @@ module cbf_tb;
       end
       if ($sscanf(line, "%d %d %d %d %h", cycle, valid, last, drop, data) != 5)
         fail($sformatf("bad line in %s: %s", path, line));
+      if (cycle < 0 || cycle >= cycles) fail($sformatf("expectation outside the stimulus: %s", line));
       expected[cycle] = {valid[0], last[0], drop[0], data};
     end
     $fclose(fd);
@@ -132,7 +138,7 @@ module cbf_tb;
   task automatic check(input int cycle);
     logic [66:0] want;
     logic [66:0] have;
-    want = expected.exists(cycle) ? expected[cycle] : '0;
+    want = expected[cycle];
     have = {out_valid, out_last, out_drop, out_data};
     if (have !== want) begin
       mismatches++;
