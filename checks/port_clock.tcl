@@ -8,23 +8,7 @@ if {[catch {read_sdc flow/constraints/cbf_func.sdc} message]} {
 check_parasitics $database
 sta::worst_slack_cmd max
 
-# rising-edge arrival at a clock pin, {corner {early late}} in ps
-proc clock_arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set found {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            set tag [$path tag]
-            if {[lindex $tag 3] eq "clk" && [string match "*(clock prop)*" $tag]} {
-                dict set found [lindex $tag 1] $side [expr {1e12 * [$path arrival]}]
-            }
-        }
-        $paths finish
-    }
-    return $found
-}
+source flow/scripts/clock_arrival.tcl
 
 # The clock gates and the macros are left out, as they are no sinks of the register tree.
 set registers {}

@@ -95,6 +95,7 @@ module cbf #(parameter int CONTEXTS = 2) (
 
   // normalizer
   logic                    load_valid;
+  logic [1:0][2:0]         load_valid_copy;
   logic [CONTEXT_BITS-1:0] load_context;
   logic [3:0]              load_pair;
   logic [31:0]             load_word0;
@@ -111,6 +112,7 @@ module cbf #(parameter int CONTEXTS = 2) (
     .buffer_read_address (buffer_read_address),
     .buffer_read_data    (buffer_read_data),
     .load_valid          (load_valid),
+    .load_valid_copy     (load_valid_copy),
     .load_context        (load_context),
     .load_pair           (load_pair),
     .load_word0          (load_word0),
@@ -137,6 +139,7 @@ module cbf #(parameter int CONTEXTS = 2) (
     .cfg_illegal     (cfg_illegal),
     .cfg_report_slot (cfg_report_slot),
     .load_valid      (load_valid),
+    .load_valid_copy (load_valid_copy),
     .load_context    (load_context),
     .load_pair       (load_pair),
     .load_word0      (load_word0),

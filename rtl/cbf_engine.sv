@@ -17,6 +17,8 @@ module cbf_engine
   input  logic [CONTEXTS-1:0][3:0]  cfg_illegal,
   input  logic [CONTEXTS-1:0][4:0]  cfg_report_slot,
   input  logic load_valid,
+  // copies of load_valid for each register-file write port: controls, low and high data halves
+  input  logic [1:0][2:0] load_valid_copy,
   input  logic [$clog2(CONTEXTS)-1:0] load_context,
   input  logic [3:0]  load_pair,
   input  logic [31:0] load_word0,
@@ -55,6 +57,8 @@ module cbf_engine
   logic [CONTEXT_BITS-1:0] owner;
   logic [CONTEXTS-1:0]     awake;
   logic [CONTEXTS-1:0]     owner_select;
+  logic [3:0][CONTEXTS-1:0]     owner_register;
+  logic [3:0][CONTEXT_BITS-1:0] owner_scalar;
 
   cbf_sequencer #(.CONTEXTS(CONTEXTS)) u_sequencer (
     .clk(clk),
@@ -64,6 +68,8 @@ module cbf_engine
     .microword(microword),
     .active(active),
     .owner(owner),
+    .owner_register(owner_register),
+    .owner_scalar(owner_scalar),
     .awake(awake)
   );
 
@@ -119,7 +125,7 @@ module cbf_engine
     .rst(rst),
     .scan_en(scan_en),
     .bank_enable(awake),
-    .read_context(owner_select),
+    .read_context(owner_register),
     .read_address(register_address),
     .read_data(register_word),
     .write_enable(register_write),
@@ -369,20 +375,25 @@ module cbf_engine
     .report_data(report_data)
   );
 
-  // register-file writes, where the load of a bank takes both ports from the lanes
+  // register-file writes, where the load of a bank takes both ports from the lanes; each port's
+  // controls and data halves are selected by copies of the load flag of their own
   for (genvar k = 0; k < 2; k++) begin : g_register_write
+    logic [31:0] load_word;
+
+    assign load_word = k == 0 ? load_word0 : load_word1;
+
     always_comb begin
-      if (load_valid) begin
+      if (load_valid_copy[k][0]) begin
         register_write[k] = 1'b1;
         register_write_context[k] = load_context;
         register_write_address[k] = {load_pair, 1'(k)};
-        register_write_data[k] = k == 0 ? load_word0 : load_word1;
       end else begin
         register_write[k] = lane_valid[k] & ~lane_destination[k][5];
         register_write_context[k] = lane_context[k];
         register_write_address[k] = lane_destination[k][4:0];
-        register_write_data[k] = lane_result[k];
       end
+      register_write_data[k][15:0] = load_valid_copy[k][1] ? load_word[15:0] : lane_result[k][15:0];
+      register_write_data[k][31:16] = load_valid_copy[k][2] ? load_word[31:16] : lane_result[k][31:16];
     end
   end
 
@@ -452,7 +463,7 @@ module cbf_engine
     .FIRST_GROUP_PORTS(SCALAR_ODD_WRITES)
   ) u_scalar_file (
     .clk(clk),
-    .read_context(owner),
+    .read_context(owner_scalar),
     .read_index(scalar_index),
     .read_data(scalar_word),
     .predicates(predicates),

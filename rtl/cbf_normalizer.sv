@@ -12,6 +12,9 @@ module cbf_normalizer #(parameter int CONTEXTS = 2) (
   input  logic [127:0]                buffer_read_data,
 
   output logic                        load_valid,
+  // copies of load_valid, three for each register-file write port: its
+  // controls, and the low and high halves of its data
+  output logic [1:0][2:0]             load_valid_copy,
   output logic [$clog2(CONTEXTS)-1:0] load_context,
   output logic [3:0]                  load_pair,
   output logic [31:0]                 load_word0,
@@ -85,6 +88,30 @@ module cbf_normalizer #(parameter int CONTEXTS = 2) (
       load_valid <= 1'b0;
     else
       load_valid <= active & step[0];
+
+  // the copies take the same next state, reset included
+  logic load_valid_next;
+
+  assign load_valid_next = !rst && active && step[0];
+
+  for (genvar k = 0; k < 2; k++) begin : g_load_copy
+    cbf_copy_register #(.WIDTH(3)) u_copy (
+      .clk(clk),
+      .d({3{load_valid_next}}),
+      .q(load_valid_copy[k])
+    );
+  end
+
+  // checked once reset has acted, since the copies start unrelated to the flag
+  logic reset_seen;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (!rst && reset_seen)
+      assert (load_valid_copy == {6{load_valid}});
 
   always_ff @(posedge clk)
     if (active && step[0]) begin

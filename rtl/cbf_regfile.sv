@@ -8,7 +8,8 @@ module cbf_regfile #(
   input  logic                                      rst,
   input  logic                                      scan_en,
   input  logic [CONTEXTS-1:0]                       bank_enable,
-  input  logic [CONTEXTS-1:0]                       read_context,
+  // the owner's one-hot context, a copy for each read port
+  input  logic [READ_PORTS-1:0][CONTEXTS-1:0]       read_context,
   input  logic [READ_PORTS-1:0][4:0]                read_address,
   output logic [READ_PORTS-1:0][31:0]               read_data,
   input  logic [WRITE_PORTS-1:0]                    write_enable,
@@ -63,7 +64,7 @@ module cbf_regfile #(
       always_comb begin
         port_data = '0;
         for (int w = 0; w < WORDS; w++) begin
-          port_data = port_data | (words[w] & {32{read_context[c] && read_address[p] == 5'(w)}});
+          port_data = port_data | (words[w] & {32{read_context[p][c] && read_address[p] == 5'(w)}});
         end
       end
 

@@ -7,7 +7,8 @@ module cbf_scalar_file #(
   localparam int CONTEXT_BITS = $clog2(CONTEXTS)
 ) (
   input  logic                                         clk,
-  input  logic [CONTEXT_BITS-1:0]                      read_context,
+  // the owner, a copy for each quarter of the registers
+  input  logic [3:0][CONTEXT_BITS-1:0]                 read_context,
   input  logic [READ_PORTS-1:0][3:0]                   read_index,
   output logic [READ_PORTS-1:0][31:0]                  read_data,
   output logic [7:0]                                   predicates,
@@ -93,8 +94,10 @@ module cbf_scalar_file #(
   end
 
   // the owner's registers are selected once and shared by every port, and each port is an and-or of them
-  assign owner_scalar = scalar[read_context];
-  assign predicates = {predicate[read_context], 1'b1};
+  for (genvar s = 0; s < SCALARS; s++) begin : g_owner_scalar
+    assign owner_scalar[s] = scalar[read_context[s / 4]][s];
+  end
+  assign predicates = {predicate[read_context[0]], 1'b1};
 
   for (genvar p = 0; p < READ_PORTS; p++) begin : g_read
     logic [31:0] port_data;

@@ -2,7 +2,9 @@ module cbf_sequencer
   import cbf_pkg::*;
 #(
   parameter int CONTEXTS = 2,
-  localparam int CONTEXT_BITS = $clog2(CONTEXTS)
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS),
+  localparam int REGISTER_READS = 4,
+  localparam int SCALAR_QUARTERS = 4
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -11,6 +13,10 @@ module cbf_sequencer
   output microword_t              microword,
   output logic                    active,
   output logic [CONTEXT_BITS-1:0] owner,
+  // copies of the owner: one-hot for each read port of the register file,
+  // and binary for each quarter of the scalar file's registers
+  output logic [REGISTER_READS-1:0][CONTEXTS-1:0]     owner_register,
+  output logic [SCALAR_QUARTERS-1:0][CONTEXT_BITS-1:0] owner_scalar,
   output logic [CONTEXTS-1:0]     awake
 );
 
@@ -49,6 +55,54 @@ module cbf_sequencer
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (owner == phase);
+    end
+  end
+
+  // The owner drives every context select of the register and scalar files.
+  // The copies take its next state, reset included.
+  logic [CONTEXT_BITS-1:0] owner_next;
+  logic [CONTEXTS-1:0]     owner_next_select;
+
+  assign owner_next = rst ? '0 : next_owner;
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_owner_next_select
+    assign owner_next_select[c] = owner_next == CONTEXT_BITS'(c);
+  end
+
+  for (genvar p = 0; p < REGISTER_READS; p++) begin : g_owner_register
+    cbf_copy_register #(.WIDTH(CONTEXTS)) u_copy (
+      .clk(clk),
+      .d(owner_next_select),
+      .q(owner_register[p])
+    );
+  end
+
+  for (genvar q = 0; q < SCALAR_QUARTERS; q++) begin : g_owner_scalar
+    cbf_copy_register #(.WIDTH(CONTEXT_BITS)) u_copy (
+      .clk(clk),
+      .d(owner_next),
+      .q(owner_scalar[q])
+    );
+  end
+
+  // checked once reset has acted, since the copies start unrelated to the owner
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
+      for (int p = 0; p < REGISTER_READS; p++) begin
+        for (int c = 0; c < CONTEXTS; c++) begin
+          assert (owner_register[p][c] == (owner == CONTEXT_BITS'(c)));
+        end
+      end
+      for (int q = 0; q < SCALAR_QUARTERS; q++) begin
+        assert (owner_scalar[q] == owner);
+      end
     end
   end
 

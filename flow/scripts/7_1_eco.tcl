@@ -19,6 +19,72 @@ if {$before_setup >= 0 && $before_hold >= 0} {
     exit
 }
 
+# Clock skew at the registers. A register whose clock arrives at the slow
+# corner more than 40 ps after the mean of all registers (sign-off allows 5%
+# of the period, 52 ps) sits under a leaf buffer whose input wire is long:
+# the buffer that drives that leaf gets the next larger size, once. Judged on
+# the routed database's extraction, before any wire goes.
+source flow/scripts/clock_arrival.tcl
+set clock_ladder {BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set arrivals [clock_arrival $pin]
+    if {[dict exists $arrivals slow max]} {
+        lappend latencies [list [expr {([dict get $arrivals slow min] + [dict get $arrivals slow max]) / 2}] $pin]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
+proc net_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+set late_parents [dict create]
+set late_registers 0
+foreach entry $latencies {
+    lassign $entry latency pin
+    if {$latency - $mean <= 40.0} {
+        continue
+    }
+    incr late_registers
+    set leaf [net_driver [sta::sta_to_db_pin $pin]]
+    if {$leaf eq "NULL" || [$leaf findITerm A] eq "NULL"} {
+        continue
+    }
+    set parent [net_driver [$leaf findITerm A]]
+    if {$parent ne "NULL"} {
+        dict set late_parents [$parent getName] $parent
+    }
+}
+set clock_resized 0
+dict for {name parent} $late_parents {
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_.*)$} [[$parent getMaster] getName] -> size flavour]} {
+        continue
+    }
+    set step [lsearch -exact $clock_ladder $size]
+    if {$step < 0 || $step == [llength $clock_ladder] - 1} {
+        continue
+    }
+    set larger [[ord::get_db] findMaster [lindex $clock_ladder [expr {$step + 1}]]_$flavour]
+    if {$larger ne "NULL"} {
+        puts "clock skew: $name [[$parent getMaster] getName] -> [$larger getName]"
+        $parent swapMaster $larger
+        incr clock_resized
+    }
+}
+puts [format "clock skew: mean %.1f ps at the slow corner, %d registers more than 40 ps late, %d parent buffers resized" \
+    $mean $late_registers $clock_resized]
+
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -39,8 +105,17 @@ pin_access
 global_route
 est::set_parasitics_src global_routing
 global_route -start_incremental
+
+# One tie cell beside each load: the floorplan stage had none, and a single
+# tie cell drove 198 pins (1.7 ns of slew in the routed database).
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 -max_fanout 1 $library/$cell/$port
+}
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+# Buffering is allowed here, since the nets are timed on global routes at
+# this stage; the share of new buffers is capped.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 1 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # Only new and resized cells move: the rest are locked while they are
@@ -93,5 +168,6 @@ global_connect
 # before any extraction.
 save_stage 7_1_eco [list \
     slack_before [format "setup %.1f ps, hold %.1f ps" $before_setup $before_hold] \
+    clock_buffers_resized $clock_resized \
     cells_added $added \
     router_violations $violations]

@@ -31,7 +31,7 @@ $(BUILD)/alu/Vtb_alu: tb_alu.sv $(RTL)/cbf_pkg.sv $(RTL)/cbf_alu.sv
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VFLAGS) --Mdir $(@D) --top-module tb_alu -o Vtb_alu $(filter %.sv,$^)
 
-ENGINE_RTL := $(addprefix $(RTL)/,cbf_pkg.sv cbf_program_pkg.sv cbf_program.sv cbf_clock_gate.sv cbf_regfile.sv \
+ENGINE_RTL := $(addprefix $(RTL)/,cbf_pkg.sv cbf_program_pkg.sv cbf_program.sv cbf_clock_gate.sv cbf_copy_register.sv cbf_regfile.sv \
 	cbf_scalar_file.sv cbf_sequencer.sv cbf_lane.sv cbf_rsqrt.sv cbf_cordic.sv cbf_alu.sv cbf_packer.sv \
 	cbf_vector_memory.sv cbf_engine.sv)
 

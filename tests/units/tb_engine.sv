@@ -41,6 +41,7 @@ module tb_engine;
     .cfg_illegal(cfg_illegal),
     .cfg_report_slot(cfg_report_slot),
     .load_valid(load_valid),
+    .load_valid_copy({6{load_valid}}),
     .load_context(load_context),
     .load_pair(load_pair),
     .load_word0(load_word0),
