@@ -64,6 +64,26 @@ the first in bits 31 to 0.
 The constant table C0 to C15 is part of the program and is the same for every
 context.
 
+Copies of the context select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register that holds the owner of the cycle selects the context of every
+register-file and scalar-file read, and the normalizer's load flag selects
+each register-file write port between the load and the lanes. One flop each
+drove these selects across both files, and they were the two worst setup
+paths of the first routed layout (run 06). The sequencer and the normalizer
+therefore keep copies that take the same next state, reset included, each in
+an instance of its own (``cbf_copy_register``) so that synthesis does not
+merge them:
+
+* the owner, one-hot, for each of the four register-file read ports;
+* the owner, binary, for each quarter (four registers) of the scalar file;
+* the load flag, three for each register-file write port (its controls, and
+  the low and the high half of its data).
+
+Assertions in the sequencer and the normalizer hold every copy equal to its
+register in every cycle once reset has acted; every bench run executes them.
+
 Operand addresses
 -----------------
 

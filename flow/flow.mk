@@ -61,7 +61,7 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/2_4_scan_swap.odb flow/scripts
 $(FLOW_BUILD)/3_2_scan_stitch.odb: $(FLOW_BUILD)/3_1_global_place.odb flow/scripts/3_2_scan_stitch.tcl $(FLOW_COMMON)
 	$(call flow_stage,3_2_scan_stitch)
 
-$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/scripts/3_3_repair.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/scripts/3_3_repair.tcl flow/scripts/tie_cells.tcl $(FLOW_COMMON)
 	$(call flow_stage,3_3_repair)
 
 $(FLOW_BUILD)/3_4_detail_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/scripts/3_4_detail_place.tcl $(FLOW_COMMON)

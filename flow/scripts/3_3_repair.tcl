@@ -2,13 +2,9 @@ source flow/scripts/open.tcl
 open_stage $build/3_2_scan_stitch.odb
 estimate_parasitics -placement
 
-# One tie cell beside each of its loads. Synthesis leaves one tie cell for
-# each constant of a module, and one of them drove 198 pins across the
-# scalar file (1.7 ns of slew in the routed database of run 06).
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 0.5 -max_fanout 1 $library/$cell/$port
-}
+# one tie cell for each load
+source flow/scripts/tie_cells.tcl
+split_tie_nets
 
 # Slew, capacitance and fanout first, which also builds the scan enable tree.
 # Timing is then repaired on legal positions.

@@ -106,12 +106,9 @@ global_route
 est::set_parasitics_src global_routing
 global_route -start_incremental
 
-# One tie cell beside each load: the floorplan stage had none, and a single
-# tie cell drove 198 pins (1.7 ns of slew in the routed database).
-foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
-    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-    repair_tie_fanout -separation 0.5 -max_fanout 1 $library/$cell/$port
-}
+# one tie cell for each load, which placement repair did not yet do in run 06
+source flow/scripts/tie_cells.tcl
+split_tie_nets
 repair_design
 # Buffering is allowed here, since the nets are timed on global routes at
 # this stage; the share of new buffers is capped.
