@@ -19,6 +19,30 @@ if {$before_setup >= 0 && $before_hold >= 0} {
     exit
 }
 
+# the cells as routed, by name
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Only new and resized cells move: the rest are locked while they are
+# legalized, and placed again after.
+proc legalize_changed {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Clock skew at the registers. A register whose clock arrives at the slow
 # corner more than 40 ps after the mean of all registers (sign-off allows 5%
 # of the period, 52 ps) sits under a leaf buffer whose input wire is long:
@@ -86,10 +110,11 @@ puts [format "clock skew: mean %.1f ps at the slow corner, %d registers more tha
     $mean $late_registers $clock_resized]
 
 remove_fillers
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+
+# one tie cell for each load, which placement repair did not yet do in run 06
+source flow/scripts/tie_cells.tcl
+split_tie_nets
+legalize_changed $masters
 
 # On a routed database the global router builds its trees from the wires,
 # and the repair then stops on nets whose trees miss a pin (RSZ-0074). Every
@@ -105,31 +130,13 @@ pin_access
 global_route
 est::set_parasitics_src global_routing
 global_route -start_incremental
-
-# one tie cell for each load, which placement repair did not yet do in run 06
-source flow/scripts/tie_cells.tcl
-split_tie_nets
 repair_design
 # Buffering is allowed here, since the nets are timed on global routes at
 # this stage; the share of new buffers is capped.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 1 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
-# Only new and resized cells move: the rest are locked while they are
-# legalized, and placed again after.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_changed $masters
 set added 0
 foreach inst [$block getInsts] {
     if {![dict exists $masters [$inst getName]]} {
