@@ -1,10 +1,10 @@
 source flow/scripts/open.tcl
 open_stage $build/3_2_scan_stitch.odb
-estimate_parasitics -placement
 
-# one tie cell for each load
+# one tie cell for each load, ahead of any parasitics
 source flow/scripts/tie_cells.tcl
 split_tie_nets
+estimate_parasitics -placement
 
 # Slew, capacitance and fanout first, which also builds the scan enable tree.
 # Timing is then repaired on legal positions.
