@@ -22,7 +22,10 @@ cycle n. The period is taken from ``+period_ns`` and the run from ``+test``.
 
 Comparison starts at the second edge of the first reset, so nothing is judged
 before the reset has acted, which the gate-level runs from random and all-ones
-states need. The first eight mismatches are printed with their cycle numbers,
+states need. The expectation is held as one zero-filled entry for every
+cycle: in Verilator a read of a missing key of an associative array inserts
+that key with a default value, which the random start randomizes, and the
+gate-level runs then failed on values that no file held. The first eight mismatches are printed with their cycle numbers,
 and the run then stops with ``BENCH FAIL``. A run also fails when a file is
 missing or malformed, when the number of reports that end with ``out_last``
 differs from the expectation, or when the simulated time passes the run's
