@@ -70,6 +70,11 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make program` | assembles the ROM program into `rtl/cbf_program*.sv` |
 | `make cases` | writes the bench cases |
 | `make place` | synthesis through detailed placement in `build/cbf/` |
+| `make cts`, `make route` | the clock tree; global and detailed routing |
+| `make finish` | fill, the routed database's files and extraction, the ECO round and the final database `7_2_final` with its GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
+| `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
+| `make own-checks` | the project's own checks on `build/cbf/7_2_final.odb` (`CHECKS_DB=` for another database) |
 
 ## Closed and open
 
