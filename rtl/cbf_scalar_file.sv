@@ -95,7 +95,13 @@ module cbf_scalar_file #(
 
   // the owner's registers are selected once and shared by every port, and each port is an and-or of them
   for (genvar s = 0; s < SCALARS; s++) begin : g_owner_scalar
-    assign owner_scalar[s] = scalar[read_context[s / 4]][s];
+    logic [CONTEXTS-1:0][31:0] choices;
+
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_choice
+      assign choices[c] = scalar[c][s];
+    end
+
+    assign owner_scalar[s] = choices[read_context[s / 4]];
   end
   assign predicates = {predicate[read_context[0]], 1'b1};
 

@@ -93,16 +93,16 @@ module cbf_sequencer
     end
   end
 
+  logic [CONTEXTS-1:0] owner_select;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_owner_select
+    assign owner_select[c] = owner == CONTEXT_BITS'(c);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && reset_seen) begin
-      for (int p = 0; p < REGISTER_READS; p++) begin
-        for (int c = 0; c < CONTEXTS; c++) begin
-          assert (owner_register[p][c] == (owner == CONTEXT_BITS'(c)));
-        end
-      end
-      for (int q = 0; q < SCALAR_QUARTERS; q++) begin
-        assert (owner_scalar[q] == owner);
-      end
+      assert (owner_register == {REGISTER_READS{owner_select}});
+      assert (owner_scalar == {SCALAR_QUARTERS{owner}});
     end
   end
 

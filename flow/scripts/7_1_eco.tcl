@@ -143,8 +143,10 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
-global_route -end_incremental \
-    -congestion_report_file $build/reports/7_1_congestion.rpt
+# The incremental route ended in congestion once (GRT-0116) where the fresh
+# route before the repair had none, so the nets are routed afresh.
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $build/reports/7_1_congestion.rpt
 
 set_thread_count 8
 detailed_route \
