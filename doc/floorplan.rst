@@ -22,25 +22,29 @@ side, so the die height ``h`` solves
    h = (2.5 m + sqrt(0.25 m^2 + 1.5 A / 0.48)) / 1.5
 
 The height is then rounded up to a pair of rows (0.54 um). The width, 1.5 h, is
-then a whole number of 0.054 um sites, and the core holds whole rows. Until RTL
-freeze the floorplan stage computes the outline from each synthesis. At freeze
-the outline is fixed.
+then a whole number of 0.054 um sites, and the core holds whole rows.
 
-.. list-table:: Outline from the current synthesis
+The RTL was frozen at commit c53becc, and the outline with it: the die is
+207.36 x 138.24 um, 28,665.4 um2. The floorplan stage now sets this outline,
+prints the rule's outline for the synthesis beside it, and stops if a
+synthesis would need a larger die. Later RTL changes need a reason from a
+report, a review finding or a failing test.
+
+.. list-table:: Outline at RTL freeze (synthesis of run 07)
    :header-rows: 1
 
    * - figure
      - value
    * - standard cells
-     - 79,917 cells, 9,846 um2
+     - 79,473 cells, 9,790 um2
    * - macros
      - 3,551 um2
    * - core area at 48%
-     - 27,911 um2
+     - 27,794 um2
    * - die
-     - 207.360 x 138.240 um
+     - 207.360 x 138.240 um, 28,665.4 um2
    * - core
-     - 205.200 x 136.080 um, 48.0% used
+     - 205.200 x 136.080 um, 47.8% used
 
 Macros
 ------

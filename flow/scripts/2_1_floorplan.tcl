@@ -19,6 +19,18 @@ set core_area [expr {$area / $utilization}]
 set height [expr {($margin * ($aspect + 1) + sqrt($margin ** 2 * ($aspect - 1) ** 2 + $aspect * $core_area)) / $aspect}]
 set height [expr {0.54 * ceil($height / 0.54)}]
 set width [expr {$aspect * $height}]
+
+# The outline was fixed at RTL freeze (commit c53becc), where the rule above
+# gave 207.36 x 138.24 um. The rule's outline for this synthesis is printed
+# beside it, and a synthesis that would need a larger die stops the stage.
+set frozen_width 207.36
+set frozen_height 138.24
+puts [format "outline by rule %.2f x %.2f um, frozen %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+if {$height > $frozen_height + 1e-6} {
+    error "the synthesis needs a die of $width x $height um, larger than the frozen outline"
+}
+set width $frozen_width
+set height $frozen_height
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

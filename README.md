@@ -117,4 +117,6 @@ Open, each with its figure:
   wider M6 straps are the next step.
 - The CI script takes 28.5 minutes on a clean checkout, over the 20 minutes it
   aims at, mostly synthesis (5 minutes), global placement (6) and repair (8).
-- The outline is recomputed from each synthesis until the RTL is frozen.
+- The RTL is frozen at commit c53becc, with the outline: die 207.36 x
+  138.24 um (28,665.4 um2). Later RTL changes need a reason from a report, a
+  review finding or a failing test.
