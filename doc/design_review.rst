@@ -185,3 +185,29 @@ Findings of the design work
        4,200 cells. A port-economic microword is needed to come near 50,000
        cells.
      - cell count by unit at synthesis
+   * - DW3
+     - In the first routed layout (run 06) the two worst setup paths started
+       at single flops that select a context or a source for whole storage
+       arrays: the normalizer's load flag into every register-file word
+       (-115.9 ps) and the sequencer's owner into the context select of every
+       register-file and scalar-file read (-107.2 ps).
+     - high
+     - Fixed in the RTL: the owner has a one-hot copy for each register-file
+       read port and a copy for each quarter of the scalar file, and the load
+       flag three copies for each write port (``cbf_copy_register``, an
+       instance each so that synthesis keeps them apart). Setup after the
+       clock tree went from -19.3 ps (TNS -0.87 ns) in run 06 to +0.1 ps (TNS
+       0) in run 07, with 26 more flops.
+     - assertions in the sequencer and the normalizer that each copy equals
+       its register, in every bench run; seen to fail on an inverted copy
+   * - DW4
+     - Synthesis leaves one tie cell for each constant of a module. In run 06
+       one tie cell drove 198 scalar-file pins, with 1.7 ns of slew at SS
+       against the 320 ps limit; most of the 305 slew misses of that run
+       were its loads.
+     - medium
+     - Fixed in the flow: placement repair, and the ECO on a routed
+       database, give each load a tie cell of its own (247 added in run 07).
+       The resizer's own tie repair stopped with a floating-point exception
+       on a placed database, so this is done in odb.
+     - sign-off electrical check, run 07
