@@ -3,6 +3,8 @@ set build build/cbf
 set corner $::env(VIEW_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set views $build/views
+# the final database, 7_2_final unless VIEW_SOURCE names another
+set final [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "7_2_final"}]
 
 # Only this corner is loaded. With both in one session, the fast view took
 # the slow corner's clock-to-output, which hides hold misses above the block.
@@ -18,7 +20,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/7_2_final.odb
+read_db $build/$final.odb
 
 # write_timing_model counts an input's driving cell, the clock's too, into
 # every arc, so the constraints are read here without their drivers.
@@ -26,7 +28,7 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc flow/constraints/cbf_func.sdc
-read_spef $build/7_2_final.spef
+read_spef $build/$final.spef
 
 file mkdir $views
 set liberty $views/cbf_[string tolower $tag].lib
@@ -34,7 +36,7 @@ write_timing_model -library_name cbf_[string tolower $tag] -cell_name cbf $liber
 set written [list $liberty]
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/cbf.lef
-    file copy -force $build/7_2_final.sdc $views/cbf.sdc
+    file copy -force $build/$final.sdc $views/cbf.sdc
     lappend written $views/cbf.lef $views/cbf.sdc
 }
 
