@@ -66,8 +66,18 @@ of each run gives its cause and its outcome.
      - 0 router violations
      - 10,858
 
-Hold before the clock tree is built is indicative only. No run has been routed
-yet, so overflow and DRC have no figure.
+   * - :doc:`07_select_copies`
+     - routed, extracted
+     - 85,990 before fill
+     - -113.9
+     - -7,848
+     - -0.6
+     - 0
+     - 0 router violations
+     - 10,746
+
+Hold before the clock tree is built is indicative only. The routed rows give
+the extracted figures of the final stage.
 
 The model's schedule runs, which decide the program length, are recorded in
 :doc:`04_program_schedule`.

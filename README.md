@@ -10,12 +10,14 @@ engine: two complex multiply-accumulate lanes, a reciprocal square root unit, a
 CORDIC, two scalar ALUs and a register file, all driven by one fixed program
 whose timing never depends on the data.
 
-![placed layout, run 05](runs/placed.png)
+![routed layout, run 07: cells and macros](runs/routed.png)
 
-**State: not signed off.** The engine, the flow through placement and the
-sign-off configuration are in place, but the SVD program does not yet fit the
-latency, so the ROM holds an exercise program that drives every unit and field.
-The table below says which figure comes from which run.
+**State: not signed off.** The RTL is frozen (commit c53becc) and the block
+has been taken to a routed, extracted GDS and a whole sign-off run (run 07):
+23 checks pass, and setup at SS, slew and the rtl proof are open. The SVD
+program does not yet fit the latency, so the ROM holds an exercise program
+that drives every unit and field. The table below says which figure comes
+from which run.
 
 ## Targets and results
 
@@ -26,18 +28,20 @@ The table below says which figure comes from which run.
 | latency of the SVD program | at most 1,320 cycles | 2,414 cycles (1,185 slots against 623) | `model/check_schedule.py`; **open** (design review DW1) |
 | not converged | stated | at most 0.88% (Nt = 8), 0 at Nt = 2 and 3 | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 27 of 28 rows within the check's limits | `model/check_svd.py` |
-| size | about 50,000 cells | 79,923 at synthesis | run 05; **over** (design review DW2) |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -115.9 ps, TNS -49.7 ns, routed and extracted (+10.4 ps placed, run 05) | sign-off, run 06; **open** |
-| hold at FF | 8 ps uncertainty | -4.6 ps on 17 endpoints | sign-off, run 06; **open** |
-| routing, DRC, LVS, IR drop | clean, within 3% | 0 router violations, drc and lvs pass, ir passes | sign-off, run 06 |
-| hold at FF | 8 ps uncertainty | not built yet (no clock tree in a committed run) | |
-| outline | 1.5 : 1, 48% starting utilization | 207.36 x 138.24 um, 47.98% | run 05, `flow/check_floorplan.tcl` |
-| SLVT share | at most 25% of cells | 2.6% after placement | run 05 |
-| hold buffers | under 8% of cell area | 0.2% after placement | run 05 |
-| layers | signals M1 to M7, M8 and M9 supply only | flow settings and grid checked; not routed | run 05, `flow/check_floorplan.tcl` |
-| static IR drop | within 3% per rail | not run | |
+| size | about 50,000 cells | 79,473 at synthesis, 85,990 routed before fill | run 07; **over** (design review DW2) |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -113.9 ps, TNS -7.85 ns (353 endpoints), routed and extracted; +10.9 ps placed, +0.1 ps after the clock tree | sign-off, run 07; **open** |
+| hold at FF | 8 ps uncertainty | -0.6 ps on 2 scan-path endpoints | sign-off, run 07; **open** |
+| slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
+| routing, DRC, LVS | clean | 0 router violations, global-route overflow 0, drc and lvs pass | sign-off, run 07 |
+| static IR drop | within 3% per rail | 1.05% (7.3 mV) | sign-off, run 07 |
+| power | stated | 62.1 mW at the sign-off corner, 27.3 mW of it in the macros | sign-off, run 07 |
+| clock | port skew within 5% of the period | 46.8 ps at SS (limit 52.1), spread 85.2 ps at the registers | sign-off, run 07 |
+| outline | 1.5 : 1, 48% starting utilization | 207.36 x 138.24 um (28,665.4 um2), 47.78%, frozen | run 07, `checks/outline.tcl` |
+| SLVT share | at most 25% of cells | 3.25% | run 07, `checks/vt_share.tcl` on the routed database |
+| hold buffers | under 8% of cell area | 1.97% | run 07, `checks/hold_buffers.tcl` on the routed database |
+| layers | signals M1 to M7, M8 and M9 supply only | routed on M2 to M7 (M8, M9 no signal wire) | sign-off routing, run 07 |
 | port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | early sign-off: sdc 20 of 20, constrained, exceptions pass | run 05 |
-| sign-off | SIGNOFF PASS | lock, design, bench, mutants and the early run pass; the whole run has not been made | CI (run 05) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, slack and electrical open; clocks failed only on its stale pending row, since removed | run 07 |
 
 ## Layout of the repository
 
@@ -89,7 +93,11 @@ Closed in this release:
   placed timing within 5% of the period, and the early sign-off run passing;
 - the project's own checks (scan shift, four-state reset, SLVT share, hold
   buffers, outline, port-register clock spread, clock-path slew), each seen to
-  fail on a bad input.
+  fail on a bad input, all passing on the routed database of run 07;
+- the backend: clock tree, global and detailed routing, fill, extraction, GDS
+  and views from the routed database (run 07, 0 router violations), with
+  drc, lvs, ir, power, equiv and gatesim passing in sign-off;
+- RTL freeze at commit c53becc, with the outline 207.36 x 138.24 um.
 
 Open, each with its figure:
 
@@ -108,15 +116,18 @@ Open, each with its figure:
   for the SVD program, whose reports depend on every register.
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
-- Clock tree, routing, extraction, GDS, the whole sign-off run, power and IR
-  drop have scripts but no committed run yet. A first trial of the clock-tree
-  stage on the placed database gave setup WNS -18.4 ps and TNS -2.4 ns at SS,
-  hold +9.8 ps at FF, and 60 ps of spread at the registers.
-- Static IR drop is estimated at 3.6% at SS with one input toggle in ten
-  (139 mW), over the 3% limit. Sign-off with the workload's activity decides;
-  wider M6 straps are the next step.
-- The CI script takes 28.5 minutes on a clean checkout, over the 20 minutes it
-  aims at, mostly synthesis (5 minutes), global placement (6) and repair (8).
+- Setup at SS misses by 113.9 ps after extraction (run 07). The worst paths
+  are the microword's register-file read addresses into the lane operands,
+  the ALU results into the scalar file and the load address into the
+  register-file words. The ECO round on the routed database (`make finish`)
+  is scripted and its first half has run, but its detailed route has not yet
+  run to the end on this RTL.
+- Slew: 216 pins over the limit at SS, worst 439 ps (run 07).
+- Sign-off's rtl check does not prove 3,130 register-file, scalar-file and
+  reciprocal-square-root registers, though their names agree on both sides;
+  gatesim and equiv pass on the same netlist. The cause is not found.
+- The CI script took 29 minutes on a clean checkout, over the 20 minutes it
+  aims at, mostly synthesis, global placement and repair.
 - The RTL is frozen at commit c53becc, with the outline: die 207.36 x
   138.24 um (28,665.4 um2). Later RTL changes need a reason from a report, a
   review finding or a failing test.
