@@ -40,7 +40,7 @@ from which run.
 | SLVT share | at most 25% of cells | 3.25% | run 07, `checks/vt_share.tcl` on the routed database |
 | hold buffers | under 8% of cell area | 1.97% | run 07, `checks/hold_buffers.tcl` on the routed database |
 | layers | signals M1 to M7, M8 and M9 supply only | routed on M2 to M7 (M8, M9 no signal wire) | sign-off routing, run 07 |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | early sign-off: sdc 20 of 20, constrained, exceptions pass | run 05 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained and exceptions pass on the routed database | sign-off, run 07 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, slack and electrical open; clocks failed only on its stale pending row, since removed | run 07 |
 
 ## Layout of the repository
