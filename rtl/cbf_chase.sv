@@ -671,7 +671,16 @@ module cbf_chase
   assign receive_d_high = receive_d[high[receive_context]];
   assign difference_next = add({{24{receive_d_top[15]}}, receive_d_top},
                                ~{{24{receive_d_high[15]}}, receive_d_high}, 1'b1);
-  assign p_normalized = normalize_pair(pair[receive_data]);
+  // Each context's pair is normalized on its own and the result selected after: the receive select reaches
+  // half the state bits through a buffer tree, so it joins at the end of the leading-zero count and shift
+  // rather than ahead of them.
+  logic [CONTEXTS-1:0][35:0] p_normalized_each;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_pair_normalize
+    assign p_normalized_each[c] = normalize_pair(pair[c]);
+  end
+
+  assign p_normalized = p_normalized_each[receive_data];
 
   always_ff @(posedge clk) begin
     stage_re <= stage_re_next;
