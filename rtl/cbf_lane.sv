@@ -38,6 +38,18 @@ module cbf_lane
     .gated_clk(lane_clk)
   );
 
+  // The valid, write and destination pipeline ends at the register file's write ports, where the placer puts
+  // it, away from the datapath. It has a gate of its own with the same enable, so that each gate's tree
+  // spans only the registers near it.
+  logic control_clk;
+
+  cbf_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(clock_enable | rst),
+    .scan_en(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // operand stage
   logic                    operand_valid;
   logic [CONTEXT_BITS-1:0] operand_context;
@@ -55,19 +67,20 @@ module cbf_lane
   logic [31:0]             operand_a_q;
   logic [31:0]             operand_b_q;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
     end else begin
       operand_valid <= issue;
     end
+    operand_write <= write;
+    operand_destination <= destination;
   end
 
   always_ff @(posedge lane_clk) begin
     operand_context <= issue_context;
     operand_accumulate <= accumulate;
     operand_product <= product;
-    operand_write <= write;
     operand_conjugate_a <= conjugate_a;
     operand_conjugate_b <= conjugate_b;
     operand_negate <= negate;
@@ -75,7 +88,6 @@ module cbf_lane
     operand_scale <= b_mode == LANE_SCALE;
     operand_wide <= b_mode == LANE_WIDE;
     operand_shift <= shift;
-    operand_destination <= destination;
     operand_a_q <= operand_a;
     operand_b_q <= operand_b;
   end
@@ -144,22 +156,22 @@ module cbf_lane
   carry_save_t             product_real;
   carry_save_t             product_imaginary;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else begin
       product_valid <= operand_valid;
     end
+    product_write <= operand_write & ~operand_product;
+    product_destination <= operand_destination;
   end
 
   always_ff @(posedge lane_clk) begin
     product_context <= operand_context;
     product_accumulate <= operand_accumulate & ~operand_product;
     product_path <= operand_product;
-    product_write <= operand_write & ~operand_product;
     product_wide <= operand_wide;
     product_shift <= clamped_shift;
-    product_destination <= operand_destination;
     product_real <= part_rows(a_real, multiplier[0], subtract[0], a_imaginary, multiplier[1], subtract[1]);
     product_imaginary <= part_rows(a_real, multiplier[2], subtract[2], a_imaginary, multiplier[3], subtract[3]);
   end
@@ -213,12 +225,13 @@ module cbf_lane
   logic [39:0]             round_mask;
   logic [5:0]              round_destination;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       round_valid <= 1'b0;
     end else begin
       round_valid <= product_valid & product_write;
     end
+    round_destination <= product_destination;
   end
 
   // an instance of its own, or synthesis merges it with the real part's copy
@@ -248,7 +261,6 @@ module cbf_lane
     round_wide <= product_wide;
     round_shift_real <= product_shift;
     round_mask <= {40{1'b1}} << (6'd15 + product_shift);
-    round_destination <= product_destination;
   end
 
   // round stage
