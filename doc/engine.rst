@@ -666,6 +666,15 @@ The direction normalizer (leading-zero count over two products of up to 34 bits 
 pair normalizer before each magnitude sit between a lane or unit result and the next issue, in the same slot as
 the forwarding path. The 34-bit compare and shift must fit in the two cycles of a slot at CONTEXTS = 2.
 
+The pair normalizer works on each context's held pair on its own, and the receive half's context selects
+between the two results. The select drives half of the chase's state through a buffer tree and arrived 240 ps
+into the cycle at placement (run 12), so it joins after the leading-zero count and the shift instead of ahead
+of them.
+
+Each lane has two clock gates with the same enable: one for the datapath and one for the valid, write and
+destination pipeline, which the placer puts beside the register file's write ports. With one gate, lane 1's
+gated tree spanned both places and had 163 ps of slew at its clock pins after the tree was built (run 12).
+
 Figures
 ~~~~~~~
 
