@@ -4,7 +4,7 @@ JOBS ?= 8
 PLACED_ODB = build/cbf/3_4_detail_place.odb
 STITCHED_ODB = build/cbf/3_2_scan_stitch.odb
 
-.PHONY: all ci ci-sign-off ci-synth model model-quick program cases bench mutants early signoff clean picture picture-units
+.PHONY: all ci ci-sign-off ci-synth model model-quick program cases units bench mutants early signoff clean picture picture-units
 
 all: signoff
 
@@ -24,6 +24,12 @@ model:
 
 model-quick:
 	$(PYTHON) model/run_checks.py --quick
+
+# unit benches against the model's vectors, and their self-checks on corrupted
+# vectors (tests/units)
+units:
+	$(MAKE) --no-print-directory -C tests/units -j $(JOBS) lane rsqrt cordic alu chase engine selfcheck \
+		BUILD=$(abspath build/units)
 
 # sign-off
 bench:
@@ -54,6 +60,7 @@ ci:
 
 ci-sign-off:
 	$(MAKE) --no-print-directory model-quick
+	$(MAKE) --no-print-directory units
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory mutants
 

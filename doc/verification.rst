@@ -276,15 +276,27 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench catches 29 of the 30 and 18 of the 20 (four more were proved
-equivalent and replaced). The three survivors change nothing that any legal
-input can reach:
+the bench catches 27 of the 30 and 18 of the 20 (three more were proved
+equivalent and replaced), on commit 6373d40 with the lanes' second clock gate.
+The five survivors change nothing that any legal input of the block can reach:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run sees it
+   * - scalar file, context 0: predicate 6 stuck at 1 unless predicate port 1
+       writes it
+     - the SVD program allocates predicates 1 to 5 only (``model/cbf/isa.py``
+       places 207 predicate values there), so predicate 6 is never written
+       or read
+   * - lane 1, the control pipeline's clock gate: test enable stuck at 1
+     - the gate then never closes, but the gates close only while both
+       contexts are idle, when the valid, write and destination inputs of
+       those registers do not change, so they hold either way. The lane's
+       unit bench (``make units``, in CI) drives those inputs for 32 cycles
+       with the gates closed and checks that the outputs hold; it fails on
+       this mutant
    * - z update of the sweep sequencer (``cbf_chase.sv``), bit 3 of lane 1's
        upper half stuck at 0 in the multiplexer of column 0
      - that input is selected only when column 0 is the second column of a

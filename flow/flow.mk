@@ -28,7 +28,7 @@ define flow_stage
 	@cat $(FLOW_BUILD)/reports/$(1).txt
 endef
 
-.PHONY: synth floorplan stitch place flow-check flow-clean
+.PHONY: synth floorplan stitch place placement-gate flow-check flow-clean
 
 synth: $(FLOW_BUILD)/1_synth.odb
 
@@ -68,6 +68,13 @@ $(FLOW_BUILD)/3_3_repair.odb: $(FLOW_BUILD)/3_2_scan_stitch.odb flow/scripts/3_3
 
 $(FLOW_BUILD)/3_4_detail_place.odb: $(FLOW_BUILD)/3_3_repair.odb flow/scripts/3_4_detail_place.tcl $(FLOW_COMMON)
 	$(call flow_stage,3_4_detail_place)
+
+# The placement gate times the placed database on the fitted global-route
+# estimate (flow/scripts/placement_gate.tcl) and fails above -52 ps.
+placement-gate: $(FLOW_BUILD)/3_4_detail_place.odb flow/scripts/placement_gate.tcl
+	$(FLOW_OPENROAD) flow/scripts/placement_gate.tcl > $(FLOW_LOGS)/placement_gate.log 2>&1 || \
+		(tail -n 30 $(FLOW_LOGS)/placement_gate.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/placement_gate.txt
 
 FLOW_CHECK_DB ?= $(FLOW_BUILD)/3_2_scan_stitch.odb
 

@@ -21,12 +21,13 @@ module tb_lane;
   logic result_context;
   logic [5:0] result_destination;
   logic [31:0] result;
+  logic clock_enable = 1'b1;
 
   cbf_lane #(.CONTEXTS(2)) dut (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
-    .clock_enable(1'b1),
+    .clock_enable(clock_enable),
     .issue(issue),
     .issue_context(issue_context),
     .accumulate(accumulate),
@@ -99,10 +100,31 @@ module tb_lane;
         issue = 1'b0;
       end
     end
+    // With both clock gates closed the lane's outputs hold while its inputs change.
+    begin
+      logic       held_valid;
+      logic [5:0] held_destination;
+      logic [31:0] held_result;
+      clock_enable = 1'b0;
+      held_valid = result_valid;
+      held_destination = result_destination;
+      held_result = result;
+      for (int cycle = 0; cycle < 32; cycle++) begin
+        {issue, write, destination, operand_a, operand_b} = {$urandom, $urandom, $urandom};
+        @(negedge clk);
+        if (result_valid !== held_valid || result_destination !== held_destination || result !== held_result) begin
+          errors++;
+          $display("lane gated cycle %0d: valid %b dst %0d result %h changed from %b %0d %h", cycle,
+                   result_valid, result_destination, result, held_valid, held_destination, held_result);
+        end
+      end
+      issue = 1'b0;
+      clock_enable = 1'b1;
+    end
     if (errors != 0) begin
       $fatal(1, "FAIL lane: %0d of %0d vectors differ", errors, count);
     end
-    $display("PASS lane: %0d vectors", count);
+    $display("PASS lane: %0d vectors, then 32 cycles with the gates closed", count);
     $finish;
   end
 
