@@ -124,7 +124,7 @@ module cbf_chase
 
   // Context in each half of a slot: the owner issues, and the results of the other context's issues land.
   // A select drives a multiplexer for every bit of its state group, so each group has a copy of its own.
-  localparam int ISSUE_COPIES = 7;
+  localparam int ISSUE_COPIES = 9;
   localparam int RECEIVE_COPIES = 3;
 
   logic [CONTEXT_BITS-1:0]                     owner_following;
@@ -134,6 +134,8 @@ module cbf_chase
   logic [RECEIVE_COPIES-1:0][CONTEXT_BITS-1:0] receive_copy;
   logic [CONTEXT_BITS-1:0]                     issue_context;
   logic [CONTEXT_BITS-1:0]                     issue_data;
+  logic [CONTEXT_BITS-1:0]                     issue_data_e;
+  logic [CONTEXT_BITS-1:0]                     issue_magnitude;
   logic [CONTEXT_BITS-1:0]                     issue_held;
   logic [CONTEXT_BITS-1:0]                     issue_coefficient;
   logic [CONTEXT_BITS-1:0]                     issue_z_top;
@@ -165,8 +167,8 @@ module cbf_chase
     );
   end
 
-  // control; B and its scalars; held products and p; reciprocal square roots, directions and (c, s); z rows
-  // 0 and 1; z rows 2 and 3; write enables
+  // control; d and the bulge; held products and p; reciprocal square roots, directions and (c, s); z rows
+  // 0 and 1; z rows 2 and 3; write enables; the magnitudes of d; e, the low magnitude and the threshold
   assign issue_context = issue_copy[0];
   assign issue_data = issue_copy[1];
   assign issue_held = issue_copy[2];
@@ -174,6 +176,8 @@ module cbf_chase
   assign issue_z_top = issue_copy[4];
   assign issue_z_bottom = issue_copy[5];
   assign issue_write = issue_copy[6];
+  assign issue_magnitude = issue_copy[7];
+  assign issue_data_e = issue_copy[8];
   assign receive_context = receive_copy[0];
   assign receive_data = receive_copy[1];
   assign receive_write = receive_copy[2];
@@ -282,7 +286,7 @@ module cbf_chase
   assign issue_held_y = held_y[issue_held];
 
   // e has three entries, so index 3 reads as zero
-  assign issue_e = {16'd0, e[issue_data]};
+  assign issue_e = {16'd0, e[issue_data_e]};
   assign d_here = issue_d[issue_index];
   assign d_below = issue_d[issue_index + 2'd1];
   assign d_low = issue_d[issue_low];
@@ -293,9 +297,18 @@ module cbf_chase
   assign e_low = issue_e[issue_low];
   assign e_previous = issue_e[previous_index[issue_context]];
 
-  for (genvar j = 0; j < 4; j++) begin : g_issue_magnitude
-    assign issue_d_magnitude[j] = magnitude(issue_d[j]);
+  // The magnitudes of d are formed in each context and selected after, as the pair normalizer's are: the issue
+  // select drives half of the chase's state through a buffer tree, and the deflation thresholds behind these
+  // magnitudes missed placement by 89 ps with the select ahead of them.
+  logic [CONTEXTS-1:0][3:0][15:0] d_magnitude;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_context_magnitude
+    for (genvar j = 0; j < 4; j++) begin : g_magnitude
+      assign d_magnitude[c][j] = magnitude(d[c][j]);
+    end
   end
+
+  assign issue_d_magnitude = d_magnitude[issue_magnitude];
 
   assign d_here_magnitude = issue_d_magnitude[issue_index];
 
@@ -346,9 +359,9 @@ module cbf_chase
 
   assign plus = issue_held_x[15:0];
   assign x_negative = $signed(plus) < $signed(minus);
-  assign twice_plus_x = {23'd0, low_magnitude[issue_data], 1'b0} + {{24{plus[15]}}, plus}
+  assign twice_plus_x = {23'd0, low_magnitude[issue_data_e], 1'b0} + {{24{plus[15]}}, plus}
                         - {{24{minus[15]}}, minus};
-  assign twice_minus_x = {23'd0, low_magnitude[issue_data], 1'b0} - {{24{plus[15]}}, plus}
+  assign twice_minus_x = {23'd0, low_magnitude[issue_data_e], 1'b0} - {{24{plus[15]}}, plus}
                          + {{24{minus[15]}}, minus};
   assign factor_plus_sum = add(x_negative ? twice_minus_x : twice_plus_x, 40'd0, 1'b1);
   assign factor_plus = factor_plus_sum[16:1];
@@ -522,7 +535,7 @@ module cbf_chase
 
     // bottom entry of the sweep before, tested beside d(i) and d(i+1) as they stood before its left rotation
     if (issue_at[0] && previous_last[issue_context]
-        && deflates(magnitude(e_previous), threshold[issue_data])) begin
+        && deflates(magnitude(e_previous), threshold[issue_data_e])) begin
       issue_e_write[previous_index[issue_context]] = 1'b1;
       issue_e_value[previous_index[issue_context]] = '0;
     end
@@ -530,7 +543,7 @@ module cbf_chase
     // e(i-1) from its magnitude, tested beside d(i-1) and the new d(i)
     if (issue_fresh && issue_at[7]) begin
       issue_e_write[issue_index - 2'd1] = 1'b1;
-      issue_e_value[issue_index - 2'd1] = deflates(magnitude_value, threshold[issue_data]) ? 16'd0
+      issue_e_value[issue_index - 2'd1] = deflates(magnitude_value, threshold[issue_data_e]) ? 16'd0
                                                                                             : magnitude_value;
     end
   end

@@ -50,6 +50,14 @@ proc open_stage {odb} {
     } {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
+    # The placement estimate takes each net's Steiner tree with one wire RC.
+    # With the platform's value it read +11.2 ps on a placed database that the
+    # fitted global-route estimate put at -89.3 ps (TNS -31.3 ns), so placement
+    # repair saw nothing to fix. The fitted layers' mean capacitance, 0.205
+    # fF/um, with 10% for the router's detours on the Steiner length, reads
+    # -79.4 ps (TNS -42.5 ns) on that database, between the two; 5% more read
+    # -55.5 ps (TNS -18.2 ns). Resistance takes the same 10%.
+    set_wire_rc -signal -resistance 3.555e-2 -capacitance 0.2255
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     }
