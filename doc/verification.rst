@@ -275,10 +275,12 @@ does not judge.
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and
-the bench catches 27 of the 30 and 18 of the 20 (three more were proved
-equivalent and replaced), on commit 6373d40 with the lanes' second clock gate.
-The five survivors change nothing that any legal input of the block can reach:
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On
+commit 0501c66 the bench catches 28 of the 30 and 18 of the 20 (three were
+proved equivalent and replaced, one set aside by sign-off). The draw follows
+the design: on commit 6373d40 it also drew a predicate-bit mutant of the
+scalar file, which survived and is argued below with the four survivors of
+0501c66. None changes anything that a legal input of the block can reach:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +288,7 @@ The five survivors change nothing that any legal input of the block can reach:
    * - mutant
      - why no run sees it
    * - scalar file, context 0: predicate 6 stuck at 1 unless predicate port 1
-       writes it
+       writes it (6373d40 only)
      - the SVD program allocates predicates 1 to 5 only (``model/cbf/isa.py``
        places 207 predicate values there), so predicate 6 is never written
        or read
