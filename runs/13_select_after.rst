@@ -110,6 +110,39 @@ The factor 1.10 (0.2255 fF/um, 10% for the router's detours over the Steiner
 length) brackets the gate's estimate, and the flow's placement estimate now
 takes it, so that placement repair sees the paths that the gate sees.
 
+Clock tree
+----------
+
+The clock tree was built on this database with the flow of run 12 (placement
+estimate), for the lane control gate's effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - run 12
+     - run 13
+   * - setup WNS at SS, placement estimate (ps)
+     - -12.8
+     - -2.6
+   * - clock spread at SS (ps)
+     - 99.8
+     - 68.2
+   * - worst clock pin slew at SS (ps)
+     - 158.2 (lane 1's operand_write)
+     - 50.1 (a CORDIC stage register)
+   * - worst slew at a tree buffer's input at SS (ps)
+     - 162.9 (lane 1's gated tree)
+     - 100.3 (a leaf buffer of the CORDIC's gated tree)
+   * - hold at FF (ps)
+     - +9.9
+     - +9.8
+
+With its own gate, each lane's control pipeline got a tree of 23 sinks, and
+the lanes' gated trees no longer span the die. The CORDIC's gated tree now
+has the worst buffer input slew, inside the tree; its clock pins stay at 50
+ps.
+
 Outcome
 -------
 
