@@ -24,71 +24,74 @@ side, so the die height ``h`` solves
 The height is then rounded up to a pair of rows (0.54 um). The width, 1.5 h, is
 then a whole number of 0.054 um sites, and the core holds whole rows.
 
-The first engine's RTL freeze (commit c53becc, die 207.36 x 138.24 um) was
-withdrawn with the first engine. Until the second engine is frozen, the
-floorplan stage takes the outline that the rule gives for the synthesis and
-prints it.
+The second engine's RTL is frozen at commit 0501c66, where the bench passes on
+the SVD program and the placed database meets the placement gate (run 14).
+The rule gave that synthesis 232.47 x 154.98 um, and the floorplan stage now
+fixes that outline: it prints the rule's outline beside the frozen one and
+stops when a synthesis would need a taller die. The first engine's freeze
+(commit c53becc, 207.36 x 138.24 um) was withdrawn with the first engine.
 
-.. list-table:: Outline by the rule, second engine (first synthesis, commit e9782b9)
+.. list-table:: Frozen outline (synthesis of commit 0501c66)
    :header-rows: 1
 
    * - figure
      - value
    * - standard cells
-     - 110,788 cells, 13,126 um2
+     - 111,642 cells, 13,250 um2
    * - macros
      - 3,551 um2
-   * - core area at 48%
-     - 34,744 um2
    * - die
-     - 231.660 x 154.440 um, 35,777.6 um2
+     - 232.470 x 154.980 um, 36,028.2 um2
    * - core
-     - 229.500 x 152.280 um
+     - 230.310 x 152.820 um
 
 Cell count
 ----------
 
-.. list-table:: Cells by unit at the first synthesis of the second engine (commit e9782b9)
+.. list-table:: Cells by unit at the frozen synthesis (commit 0501c66), without the six macros
    :header-rows: 1
 
    * - unit
      - cells
      - share
    * - sweep sequencer's chase
-     - 21,191
-     - 19.1%
+     - 22,101
+     - 19.8%
    * - scalar file
-     - 18,897
-     - 17.1%
+     - 19,003
+     - 17.0%
    * - lanes (two)
-     - 16,428
-     - 14.8%
+     - 16,248
+     - 14.6%
    * - register file
      - 16,155
-     - 14.6%
+     - 14.5%
    * - CORDIC
      - 8,507
-     - 7.7%
-   * - sequencer with the program ROM
-     - 8,437
      - 7.6%
+   * - sequencer with the program ROM
+     - 8,419
+     - 7.5%
    * - reciprocal square root
-     - 6,921
+     - 6,960
      - 6.2%
    * - ALUs (two)
      - 5,348
      - 4.8%
-   * - capture, normalizer and delay buffer wrapper
-     - 3,512
-     - 3.2%
-   * - packer, output, report buffer and context macro wrappers
-     - 3,709
-     - 3.3%
-   * - engine glue, copies, reset and top
-     - 1,689
-     - 1.5%
-   * - total, with the six macros
-     - 110,794
+   * - capture
+     - 1,379
+     - 1.2%
+   * - output
+     - 626
+     - 0.6%
+   * - packer (1,830), context macro wrappers (1,230) and engine glue
+     - 4,740
+     - 4.2%
+   * - normalizer (2,102), reset, buffer wrappers and top
+     - 2,156
+     - 1.9%
+   * - total
+     - 111,642
      -
 
 The requirements ask for about 50,000 cells, and the block has more than

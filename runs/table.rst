@@ -104,6 +104,28 @@ of each run gives its cause and its outcome.
      - 0
      - not routed
      - 14,689
+   * - :doc:`13_select_after`
+     - clock tree, second engine
+     - 119,059
+     - -89.3 placed (gate), -2.6 after the tree
+     - -31,305 placed (gate)
+     - +9.8
+     - not routed
+     - not routed
+     - 14,451
+   * - :doc:`14_freeze_place`
+     - detailed placement, frozen RTL
+     - 120,043
+     - -26.4 (gate), -33.3 on the placement estimate
+     - -1,567 (gate)
+     - -0.2
+     - not routed
+     - not routed
+     - 14,618
+
+From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
+the fitted global-route estimate with an ideal clock, and from run 14 on the
+placement estimate takes the calibrated signal wire RC.
 
 Hold before the clock tree is built is indicative only. The routed rows give
 the extracted figures of the final stage.

@@ -20,9 +20,18 @@ set height [expr {($margin * ($aspect + 1) + sqrt($margin ** 2 * ($aspect - 1) *
 set height [expr {0.54 * ceil($height / 0.54)}]
 set width [expr {$aspect * $height}]
 
-# The first engine's freeze (outline 207.36 x 138.24 um) was withdrawn with
-# it, so the outline follows the rule until the second engine is frozen.
-puts [format "outline by rule %.2f x %.2f um" $width $height]
+# The outline was fixed at the second engine's RTL freeze (commit 0501c66),
+# where the rule above gave 232.47 x 154.98 um. The rule's outline for this
+# synthesis is printed beside it, and a synthesis that would need a larger die
+# stops the stage.
+set frozen_width 232.47
+set frozen_height 154.98
+puts [format "outline by rule %.2f x %.2f um, frozen %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+if {$height > $frozen_height + 1e-6} {
+    error "the synthesis needs a die of $width x $height um, larger than the frozen outline"
+}
+set width $frozen_width
+set height $frozen_height
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
     -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]

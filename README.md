@@ -18,11 +18,14 @@ SVD program, so every report is beamforming feedback, compared bit-exactly
 with the reference model by the bench. The program takes 892 slots, so the
 block misses the latency (1,830 cycles against 1,320) and the interval (914
 cycles against 640); three designs have been measured against that gate and
-all miss it (design review, Designs for the latency gate). The second engine
-has been synthesized and placed but not yet routed or frozen. The routed and
-signed-off figures below are those of run 07, which carried the first engine
-with an exercise program in its ROM. The table says which figure comes from
-which run.
+all miss it (design review, Designs for the latency gate). **The second
+engine's RTL is frozen at commit 0501c66**: the bench passes on the SVD
+program there, and its placed database meets the placement gate (setup WNS
+-26.4 ps against -52 ps on the estimate that tracks the routed result, run
+14). The outline is fixed at 232.47 x 154.98 um. The frozen design is not yet
+routed: the routed and signed-off figures below are those of run 07, which
+carried the first engine with an exercise program in its ROM. The table says
+which figure comes from which run.
 
 ## Targets and results
 
@@ -34,8 +37,8 @@ which run.
 | SVD program | within 607 slots after the load | 876 slots after the load (design 2); 843 in a scheduler study of design 3 | `model/check_schedule.py`, `model/studies/design3.py`; runs 08, 09 |
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
-| size | about 50,000 cells | 111,917 at synthesis of the second engine, of which the chase 21,512, the scalar file 18,881 and the sequencer with its ROM 8,489 | first synthesis of the second engine; **over** (design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | +7.0 ps on the placement estimate, -12.8 ps after the clock tree, -85.0 ps at global route after its repair (-54.7 ps on the same estimate with an ideal clock) | run 12; **missed**, register-file reads into the lanes |
+| size | about 50,000 cells | 111,642 at the frozen synthesis, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -26.4 ps (TNS -1.57 ns) on the fitted global-route estimate, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **met** (run 12 -54.7 ps, run 13 -89.3 ps) |
 | setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -108.7 ps, TNS -6.98 ns after the ECO round, routed and extracted | run 11 on run 07 (first engine); **open** |
 | hold at FF | 8 ps uncertainty | -2.1 ps after the ECO round | run 11; **open** |
 | slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
@@ -43,7 +46,7 @@ which run.
 | static IR drop | within 3% per rail | 1.05% (7.3 mV) | sign-off, run 07 |
 | power | stated | 62.1 mW at the sign-off corner, 27.3 mW of it in the macros | sign-off, run 07 |
 | clock | port skew within 5% of the period | 46.8 ps at SS (limit 52.1), spread 85.2 ps at the registers | sign-off, run 07 |
-| outline | 1.5 : 1, 48% starting utilization | by the rule, 232.47 x 154.98 um for the second engine's first synthesis; not frozen | floorplan stage |
+| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), by the rule on the frozen synthesis, fixed in the floorplan stage | run 14 |
 | SLVT share | at most 25% of cells | 3.33% | run 11, `checks/vt_share.tcl` |
 | hold buffers | under 8% of cell area | 2.03% | run 11, `checks/hold_buffers.tcl` |
 | layers | signals M1 to M7, M8 and M9 supply only | routed on M2 to M7 (M8, M9 no signal wire) | sign-off routing, run 07 |
@@ -75,12 +78,14 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model checks (quick) and sign-off's lock, design, bench, coverage and mutants beside synthesis, then the flow through global placement and the scan stitch, and on that database (`build/cbf/3_2_scan_stitch.odb`) the floorplan check, the scan shift and `signoff run --early` |
+| `make ci` | the test command: model checks (quick), the unit benches and sign-off's lock, design, bench, coverage and mutants beside synthesis, then the flow through global placement and the scan stitch, and on that database (`build/cbf/3_2_scan_stitch.odb`) the floorplan check, the scan shift and `signoff run --early` |
+| `make units` | the unit benches (lane, reciprocal square root, CORDIC, ALU, chase, engine) against the model's vectors, and their self-checks on corrupted vectors |
 | `make bench` | sign-off's lock, design and bench checks |
 | `make model` | the full model checks (schedule, liveness, convergence over 20,000 channels per Nt, SVD accuracy) |
 | `make program` | assembles the ROM program into `rtl/cbf_program*.sv` |
 | `make cases` | writes the bench cases |
 | `make place` | synthesis through detailed placement in `build/cbf/` |
+| `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
 | `make cts`, `make route` | the clock tree; global and detailed routing |
 | `make finish` | fill, the routed database's files and extraction, the ECO round and the final database `7_2_final` with its GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
@@ -104,6 +109,9 @@ Closed:
 - the cause of the rtl check's unproved registers (synthesis merged duplicate
   registers and moved a table's address register into its ROM), fixed in the
   RTL; the check passed on synthesized and placed netlists with the fix;
+- the second engine's RTL freeze at commit 0501c66, with the placement gate
+  met (-26.4 ps against -52 ps, run 14) and the outline fixed at 232.47 x
+  154.98 um;
 - the flow from synthesis to the ECO round, which ran to its end on run 07's
   routed database with 0 router violations (run 11);
 - CI through global placement and the scan stitch, 19.6 minutes on a clean
@@ -116,22 +124,23 @@ Open, each with its figure:
   SVD program takes 892 slots. Three designs miss the gate (876 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
   program by about 150 steps is the known way on (design review).
-- The block has 111,917 cells at synthesis against about 50,000; the chase
-  (21,512), the scalar file (18,881) and the register file (16,155) lead.
+- The block has 111,642 cells at the frozen synthesis against about 50,000;
+  the chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
 - Setup at SS after extraction: -108.7 ps after the ECO round on the first
   engine (run 11). The estimate and repair fixes of run 10 are in the flow but
   have not yet run through routing.
 - Slew: 216 pins over the limit at SS, worst 439 ps (run 07); the ECO's repair
   on the extraction took them to 14 in a trial (run 10).
 - The rtl check has not yet been judged on a routed netlist of the fixed RTL.
-- Mutants: three survivors (a Z update of the chase at a rotation index that
-  never occurs, a register-file word's write enable whose extra writes are
-  never read, the sequencer's drain), each argued unreachable in Verification.
-- The second engine is not yet routed and the RTL is not frozen: at global
-  route setup reads -85.0 ps (run 12): the placer puts the lanes 80 to 130 um
-  from the register file, and a leaf of lane 1's gated clock has 163 to 284 ps
-  of slew. The
-  outline follows the rule until the freeze.
+- Mutants: four survivors on the frozen commit (the test enable of lane 1's
+  control clock gate, which the lane's unit bench catches, a Z update of the
+  chase at a rotation index that never occurs, a register-file word's write
+  enable whose extra writes are never read, the sequencer's drain), each
+  argued unreachable in Verification.
+- The frozen second engine is not yet routed: setup, slew, hold, power and
+  sign-off figures of the frozen design are still to come; the clock tree
+  with the lanes' control gates gave a clock spread of 68.2 ps and clock pins
+  within 50.1 ps of slew on run 13's placement.
 - The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
   ports (Integration notes).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
