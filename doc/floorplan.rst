@@ -24,14 +24,14 @@ side, so the die height ``h`` solves
 The height is then rounded up to a pair of rows (0.54 um). The width, 1.5 h, is
 then a whole number of 0.054 um sites, and the core holds whole rows.
 
-The second engine's RTL is frozen at commit 0501c66, where the bench passes on
-the SVD program and the placed database meets the placement gate (run 14).
-The rule gave that synthesis 232.47 x 154.98 um, and the floorplan stage now
-fixes that outline: it prints the rule's outline beside the frozen one and
+The second engine's RTL stands at commit 0501c66, where the bench passes on
+the SVD program; its placement misses the placement gate by 4 ps (run 14), so
+the freeze waits on a placement that meets it. The rule gave that synthesis
+232.47 x 154.98 um, and the floorplan stage fixes that outline: it prints the rule's outline beside the frozen one and
 stops when a synthesis would need a taller die. The first engine's freeze
 (commit c53becc, 207.36 x 138.24 um) was withdrawn with the first engine.
 
-.. list-table:: Frozen outline (synthesis of commit 0501c66)
+.. list-table:: Fixed outline (synthesis of commit 0501c66)
    :header-rows: 1
 
    * - figure
@@ -48,7 +48,7 @@ stops when a synthesis would need a taller die. The first engine's freeze
 Cell count
 ----------
 
-.. list-table:: Cells by unit at the frozen synthesis (commit 0501c66), without the six macros
+.. list-table:: Cells by unit at the synthesis of commit 0501c66, without the six macros
    :header-rows: 1
 
    * - unit

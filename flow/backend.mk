@@ -1,5 +1,5 @@
 ASAP7 = $(FLOW_HOME)/platforms/asap7
-BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/4_clock_report.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl
+BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl
 VIEWS = $(FLOW_BUILD)/views
 
 .PHONY: cts route finish eco views gds

@@ -1,5 +1,5 @@
-14 Placement gate met: the RTL freeze
-=====================================
+14 Placement gate, first judged met, then missed by 4 ps
+========================================================
 
 Commit 0501c66 takes run 13's design with two changes: the chase forms the
 magnitudes of d in each context and selects after them, with copies of their
@@ -66,16 +66,41 @@ Against run 13 (-89.3 ps), the chase's select paths are gone from the top of
 the list. What remains is the lanes' result selects into the chase, the
 scalar file and the register file, and a CORDIC stage.
 
-Freeze
-------
+Correction: the gate's router settings
+--------------------------------------
+
+The gate's script routed without the layer adjustments of the flow's
+global-route stage (M2 0.45, M3 0.30, M4 to M7 0.15), so its router used the
+layers' full capacity and made fewer detours than the stage whose routes the
+fitted capacitance was checked against (run 10). Timed with the stage's
+adjustments, this database reads **-56.0 ps** (TNS -10.8 ns), 4 ps short of
+the gate::
+
+   path_family    -56.0 ps    10  g_alu.u_alu/operand_operation -> u_scalar_file/g_context.words
+   path_family    -53.6 ps   287  g_lane.u_lane/g_round_single.u_context_copy -> u_scalar_file/g_context.words
+   path_family    -48.8 ps   317  g_lane.u_lane/g_round_single.u_context_copy -> u_regfile/g_bank.words
+   path_family    -42.0 ps    11  u_capture/phase -> u_sequencer/g_register_address.u_copy
+   path_family    -41.9 ps    31  u_capture/phase -> u_sequencer/microword
+
+The gate now routes with the same adjustments as the stage (one procedure,
+``routing_adjustments`` in ``open.tcl``, serves both), and the placement
+estimate is calibrated against that route: on this database it read -47.6 ps
+(TNS -8.2 ns) at a factor of 1.15 and -62.3 ps (-22.2 ns) at 1.20, so the
+factor becomes 1.17 (0.240 fF/um). The freeze that this record first
+declared on the -26.4 ps figure is withdrawn until a placement meets the
+corrected gate.
+
+Freeze, as first declared
+-------------------------
 
 The bench passes on the SVD program at this commit (``make bench``: lock,
 design, bench and coverage pass; ``make units`` passes; mutants pass their
 bars with four survivors, each argued in Verification), and placement meets
-the gate, so the RTL is frozen at 0501c66. The rule gives this synthesis an
+the gate as it was then scripted, so the RTL was declared frozen at 0501c66.
+The rule gives this synthesis an
 outline of 232.47 x 154.98 um (36,028.2 um2), which the floorplan stage now
 fixes (a check in it stops the stage for a synthesis that needs a taller die;
 it stopped on a trial outline of 225.18 x 150.12 um). The database of this run
 is the frozen outline's: the rule's outline equals the fixed one.
 
-Not checked: no clock tree, global or detailed route in this record.
+The clock tree and the global route of this database are in run 15. No detailed route was run.

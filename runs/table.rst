@@ -116,16 +116,28 @@ of each run gives its cause and its outcome.
    * - :doc:`14_freeze_place`
      - detailed placement, frozen RTL
      - 120,043
-     - -26.4 (gate), -33.3 on the placement estimate
-     - -1,567 (gate)
+     - -56.0 (gate, routed as the global-route stage routes; -26.4 without its layer adjustments), -33.3 on the placement estimate
+     - -10,757 (gate)
      - -0.2
      - not routed
      - not routed
      - 14,618
 
+   * - :doc:`15_frozen_cts_grt`
+     - global route, stopped in its repair (GRT-0229)
+     - 122,766 after the tree
+     - -83.9 after the tree; -140.8 at global route before its repair, -109.7 when it stopped
+     - -97,212 after the tree
+     - +10.0
+     - 0
+     - not routed
+     - 14,909
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
-placement estimate takes the calibrated signal wire RC.
+placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give
+the gate both without and with the global-route stage's layer adjustments;
+only the second routes as the stage does.
 
 Hold before the clock tree is built is indicative only. The routed rows give
 the extracted figures of the final stage.

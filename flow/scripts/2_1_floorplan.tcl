@@ -20,8 +20,8 @@ set height [expr {($margin * ($aspect + 1) + sqrt($margin ** 2 * ($aspect - 1) *
 set height [expr {0.54 * ceil($height / 0.54)}]
 set width [expr {$aspect * $height}]
 
-# The outline was fixed at the second engine's RTL freeze (commit 0501c66),
-# where the rule above gave 232.47 x 154.98 um. The rule's outline for this
+# The outline is fixed from the synthesis of the second engine's commit
+# 0501c66, the RTL to be frozen, where the rule above gave 232.47 x 154.98 um. The rule's outline for this
 # synthesis is printed beside it, and a synthesis that would need a larger die
 # stops the stage.
 set frozen_width 232.47

@@ -1,5 +1,6 @@
 source flow/scripts/open.tcl
 source flow/scripts/4_clock_report.tcl
+source flow/scripts/lane_skew.tcl
 open_stage $build/3_4_detail_place.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -192,6 +193,8 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+# the lanes' round stage one tree level earlier (flow/scripts/lane_skew.tcl)
+set round_registers [lane_round_skew]
 detailed_placement
 estimate_parasitics -placement
 set report_lines {}
@@ -218,6 +221,7 @@ check_placement
 estimate_parasitics -placement
 
 set figures [clock_report]
+lappend figures lane_round_clock "$round_registers registers on early buffers"
 foreach line $report_lines {
     lappend figures sram_tap $line
 }

@@ -10,12 +10,8 @@ set block [ord::get_db_block]
 # them, and the repairs below resize and clone rather than buffer.
 lassign [remove_buffer_chains 3] chains chain_buffers
 
-# Capacity kept back on each layer. M2 carries most of the pin access and the
-# register file's read muxes crowd M3, so both keep more back than the upper
-# layers, which the long west to east buses use.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
+# capacity kept back on each layer (open.tcl)
+routing_adjustments
 
 # usage and overflow from the router's last congestion table
 proc congestion {log} {
@@ -41,13 +37,25 @@ estimate_parasitics -global_routing
 # nets, whose slew the extraction reads up to 1.5 times the estimate.
 global_route -start_incremental
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+
+# The incremental router has wrapped an edge's usage round (65,535 on one
+# edge, GRT-0229) inside the setup repair (run 15). The repair then carries on
+# with the design routed afresh, outside the incremental mode.
+set incremental 1
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose} message]} {
+    puts "setup repair stopped in the incremental route ($message), routing afresh"
+    set incremental 0
+    detailed_placement
+    global_route -congestion_iterations 100 -verbose
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 
 # The incremental route once wrapped its demand on M5 and M6 round (65,529
 # on one edge, GRT-0115). The design is then routed afresh.
-if {[catch {global_route -end_incremental} message]} {
+if {!$incremental || [catch {global_route -end_incremental} message]} {
     puts "incremental route failed ($message), routing afresh"
     utl::teeStringBegin
     global_route \

@@ -51,13 +51,16 @@ proc open_stage {odb} {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
     # The placement estimate takes each net's Steiner tree with one wire RC.
-    # With the platform's value it read +11.2 ps on a placed database that the
-    # fitted global-route estimate put at -89.3 ps (TNS -31.3 ns), so placement
-    # repair saw nothing to fix. The fitted layers' mean capacitance, 0.205
-    # fF/um, with 10% for the router's detours on the Steiner length, reads
-    # -79.4 ps (TNS -42.5 ns) on that database, between the two; 5% more read
-    # -55.5 ps (TNS -18.2 ns). Resistance takes the same 10%.
-    set_wire_rc -signal -resistance 3.555e-2 -capacitance 0.2255
+    # With the platform's value it read +11.2 ps on run 13's placed database,
+    # where the fitted global-route estimate read -89.3 ps, so placement
+    # repair saw nothing to fix. The wire takes the fitted layers' mean
+    # capacitance, 0.205 fF/um, times a factor for the router's detours over
+    # the Steiner length, and the platform's resistance times the same factor.
+    # Against the flow's own global route, with its layer adjustments
+    # (routing_adjustments), run 14's placed database read -56.0 ps (TNS -10.8
+    # ns); the placement estimate read -47.6 ps (-8.2 ns) at 1.15 and -62.3 ps
+    # (-22.2 ns) at 1.20, so the factor is 1.17.
+    set_wire_rc -signal -resistance 3.78e-2 -capacitance 0.240
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     }
@@ -69,6 +72,16 @@ proc open_stage {odb} {
     # Scan flops and clock gates come only from the scan swap and the RTL.
     # DFFHQx4 has no scan twin.
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# Capacity that the global router keeps back on each layer, for the flow's
+# global route and for the placement gate, which must route alike. M2 carries
+# most of the pin access and the register file's read muxes crowd M3, so both
+# keep more back than the upper layers, which the long west to east buses use.
+proc routing_adjustments {} {
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4-M7 0.15
 }
 
 # A constraint that names nothing is an error, not a warning.

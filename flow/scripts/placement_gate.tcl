@@ -1,13 +1,17 @@
 # Placement gate: the detailed-placement database timed at SS on the
 # global-route estimate with the layer capacitance fitted to the extraction
-# (open.tcl), which tracks the routed result on the worst paths (run 10). The
-# clock is ideal, with its uncertainty, OCV and the scan and clock-gate cells
-# of the placed netlist. The routing is not saved. The gate's limit is a setup
-# WNS of -52 ps or better; a worse figure, or a missing figure, fails.
+# (open.tcl), which tracks the routed result on the worst paths (run 10). It
+# routes with the flow's layer adjustments, as the global-route stage does:
+# without them the router used the layers' full capacity and read 30 ps kinder
+# on run 14's database (-26.4 ps against -56.0). The clock is ideal, with its
+# uncertainty, OCV and the scan and clock-gate cells of the placed netlist.
+# The routing is not saved. The gate's limit is a setup WNS of -52 ps or
+# better; a worse figure, or a missing figure, fails.
 source flow/scripts/open.tcl
 set source [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : "$build/3_4_detail_place.odb"}]
 set limit -52.0
 open_stage $source
+routing_adjustments
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
 

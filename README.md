@@ -18,12 +18,14 @@ SVD program, so every report is beamforming feedback, compared bit-exactly
 with the reference model by the bench. The program takes 892 slots, so the
 block misses the latency (1,830 cycles against 1,320) and the interval (914
 cycles against 640); three designs have been measured against that gate and
-all miss it (design review, Designs for the latency gate). **The second
-engine's RTL is frozen at commit 0501c66**: the bench passes on the SVD
-program there, and its placed database meets the placement gate (setup WNS
--26.4 ps against -52 ps on the estimate that tracks the routed result, run
-14). The outline is fixed at 232.47 x 154.98 um. The frozen design is not yet
-routed: the routed and signed-off figures below are those of run 07, which
+all miss it (design review, Designs for the latency gate). The second
+engine's RTL stands at commit 0501c66, where the bench passes on the SVD
+program. Its placement misses the placement gate by 4 ps (-56.0 ps against
+-52 ps, run 14, timed with the global-route stage's own router settings), so
+the RTL is **not yet frozen**; a freeze first declared on a figure of -26.4 ps
+from a gate that routed without those settings was withdrawn. The outline
+from that synthesis, 232.47 x 154.98 um, is fixed in the floorplan stage. The
+second engine is not yet routed: the routed and signed-off figures below are those of run 07, which
 carried the first engine with an exercise program in its ROM. The table says
 which figure comes from which run.
 
@@ -37,8 +39,8 @@ which figure comes from which run.
 | SVD program | within 607 slots after the load | 876 slots after the load (design 2); 843 in a scheduler study of design 3 | `model/check_schedule.py`, `model/studies/design3.py`; runs 08, 09 |
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
-| size | about 50,000 cells | 111,642 at the frozen synthesis, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -26.4 ps (TNS -1.57 ns) on the fitted global-route estimate, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **met** (run 12 -54.7 ps, run 13 -89.3 ps) |
+| size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -56.0 ps (TNS -10.8 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **missed by 4 ps** (run 12 -54.7 ps and run 13 -89.3 ps on the gate's first router settings) |
 | setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -108.7 ps, TNS -6.98 ns after the ECO round, routed and extracted | run 11 on run 07 (first engine); **open** |
 | hold at FF | 8 ps uncertainty | -2.1 ps after the ECO round | run 11; **open** |
 | slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
@@ -46,7 +48,7 @@ which figure comes from which run.
 | static IR drop | within 3% per rail | 1.05% (7.3 mV) | sign-off, run 07 |
 | power | stated | 62.1 mW at the sign-off corner, 27.3 mW of it in the macros | sign-off, run 07 |
 | clock | port skew within 5% of the period | 46.8 ps at SS (limit 52.1), spread 85.2 ps at the registers | sign-off, run 07 |
-| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), by the rule on the frozen synthesis, fixed in the floorplan stage | run 14 |
+| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), by the rule on the synthesis of 0501c66, fixed in the floorplan stage | run 14 |
 | SLVT share | at most 25% of cells | 3.33% | run 11, `checks/vt_share.tcl` |
 | hold buffers | under 8% of cell area | 2.03% | run 11, `checks/hold_buffers.tcl` |
 | layers | signals M1 to M7, M8 and M9 supply only | routed on M2 to M7 (M8, M9 no signal wire) | sign-off routing, run 07 |
@@ -109,9 +111,6 @@ Closed:
 - the cause of the rtl check's unproved registers (synthesis merged duplicate
   registers and moved a table's address register into its ROM), fixed in the
   RTL; the check passed on synthesized and placed netlists with the fix;
-- the second engine's RTL freeze at commit 0501c66, with the placement gate
-  met (-26.4 ps against -52 ps, run 14) and the outline fixed at 232.47 x
-  154.98 um;
 - the flow from synthesis to the ECO round, which ran to its end on run 07's
   routed database with 0 router violations (run 11);
 - CI through global placement and the scan stitch, 19.6 minutes on a clean
@@ -124,7 +123,7 @@ Open, each with its figure:
   SVD program takes 892 slots. Three designs miss the gate (876 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
   program by about 150 steps is the known way on (design review).
-- The block has 111,642 cells at the frozen synthesis against about 50,000;
+- The block has 111,642 cells at the synthesis of 0501c66 against about 50,000;
   the chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
 - Setup at SS after extraction: -108.7 ps after the ECO round on the first
   engine (run 11). The estimate and repair fixes of run 10 are in the flow but
@@ -132,15 +131,19 @@ Open, each with its figure:
 - Slew: 216 pins over the limit at SS, worst 439 ps (run 07); the ECO's repair
   on the extraction took them to 14 in a trial (run 10).
 - The rtl check has not yet been judged on a routed netlist of the fixed RTL.
-- Mutants: four survivors on the frozen commit (the test enable of lane 1's
+- Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
   control clock gate, which the lane's unit bench catches, a Z update of the
   chase at a rotation index that never occurs, a register-file word's write
   enable whose extra writes are never read, the sequencer's drain), each
   argued unreachable in Verification.
-- The frozen second engine is not yet routed: setup, slew, hold, power and
-  sign-off figures of the frozen design are still to come; the clock tree
-  with the lanes' control gates gave a clock spread of 68.2 ps and clock pins
-  within 50.1 ps of slew on run 13's placement.
+- The RTL freeze: the placement gate is missed by 4 ps (-56.0 ps, run 14).
+  The placement estimate is now calibrated against the flow's own global
+  route, so that placement repair sees those paths; the next placement is
+  to be judged on the corrected gate.
+- The second engine is not yet routed. After the clock tree setup reads
+  -83.9 ps on the placement estimate, with 3,023 failing endpoints launched
+  by the lanes' round stage (run 15), and the global-route stage stopped
+  inside its repair on a router error (GRT-0229).
 - The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
   ports (Integration notes).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
