@@ -133,6 +133,16 @@ of each run gives its cause and its outcome.
      - not routed
      - 14,909
 
+   * - :doc:`16_calibrated_place`
+     - detailed placement
+     - 122,111
+     - -91.4 (gate), -38.2 on the placement estimate
+     - -14,780 (gate)
+     - -0.2
+     - not routed
+     - not routed
+     - 14,819
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give

@@ -40,7 +40,7 @@ which figure comes from which run.
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -56.0 ps (TNS -10.8 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **missed by 4 ps** (run 12 -54.7 ps and run 13 -89.3 ps on the gate's first router settings) |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -56.0 ps (TNS -10.8 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **missed by 4 ps**; run 16, placed on the recalibrated estimate, -91.4 ps on one family (the program ROM's decode into the microword), every other within -45.6 ps |
 | setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -108.7 ps, TNS -6.98 ns after the ECO round, routed and extracted | run 11 on run 07 (first engine); **open** |
 | hold at FF | 8 ps uncertainty | -2.1 ps after the ECO round | run 11; **open** |
 | slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
@@ -138,8 +138,10 @@ Open, each with its figure:
   argued unreachable in Verification.
 - The RTL freeze: the placement gate is missed by 4 ps (-56.0 ps, run 14).
   The placement estimate is now calibrated against the flow's own global
-  route, so that placement repair sees those paths; the next placement is
-  to be judged on the corrected gate.
+  route. The placement on it (run 16) reads -91.4 ps on one path family,
+  from the capture's phase through the program ROM's decode into the
+  microword, whose long ROM nets repair left on small cells; every other
+  family is within -45.6 ps.
 - The second engine is not yet routed. After the clock tree setup reads
   -83.9 ps on the placement estimate, with 3,023 failing endpoints launched
   by the lanes' round stage (run 15), and the global-route stage stopped
