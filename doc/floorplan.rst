@@ -27,7 +27,7 @@ then a whole number of 0.054 um sites, and the core holds whole rows.
 The second engine's RTL stands at commit 0501c66, where the bench passes on
 the SVD program; its placement misses the placement gate by 4 ps (run 14), so
 the freeze waits on a placement that meets it. The rule gave that synthesis
-232.47 x 154.98 um, and the floorplan stage fixes that outline: it prints the rule's outline beside the frozen one and
+232.47 x 154.98 um, and the floorplan stage fixes that outline: it prints the rule's outline beside the fixed one and
 stops when a synthesis would need a taller die. The first engine's freeze
 (commit c53becc, 207.36 x 138.24 um) was withdrawn with the first engine.
 

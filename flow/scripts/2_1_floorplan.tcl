@@ -26,9 +26,9 @@ set width [expr {$aspect * $height}]
 # stops the stage.
 set frozen_width 232.47
 set frozen_height 154.98
-puts [format "outline by rule %.2f x %.2f um, frozen %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+puts [format "outline by rule %.2f x %.2f um, fixed %.2f x %.2f um" $width $height $frozen_width $frozen_height]
 if {$height > $frozen_height + 1e-6} {
-    error "the synthesis needs a die of $width x $height um, larger than the frozen outline"
+    error "the synthesis needs a die of $width x $height um, larger than the fixed outline"
 }
 set width $frozen_width
 set height $frozen_height
