@@ -143,6 +143,16 @@ of each run gives its cause and its outcome.
      - not routed
      - 14,819
 
+   * - :doc:`17_slew_target`
+     - detailed placement (trial, rejected)
+     - 125,007
+     - -166.2 (gate), -70.5 on the placement estimate
+     - -104,175 (gate)
+     - -0.3
+     - not routed
+     - not routed
+     - 15,329
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give
