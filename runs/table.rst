@@ -153,6 +153,26 @@ of each run gives its cause and its outcome.
      - not routed
      - 15,329
 
+   * - :doc:`18_route_repair`
+     - detailed placement
+     - 122,193
+     - -56.6 (gate), -55.5 on the placement estimate
+     - -5,887 (gate)
+     - -0.2
+     - not routed
+     - not routed
+     - 14,832
+
+   * - :doc:`19_route_repair_margin`
+     - detailed placement
+     - 122,391
+     - -62.3 (gate), -42.6 on the placement estimate
+     - -5,686 (gate)
+     - -0.0
+     - not routed
+     - not routed
+     - 14,861
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give

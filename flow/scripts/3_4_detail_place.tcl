@@ -2,8 +2,30 @@ source flow/scripts/open.tcl
 open_stage $build/3_3_repair.odb
 set block [ord::get_db_block]
 
+# Placement repair works on the Steiner estimate, which cannot see where the
+# router detours. On run 16 it left the program ROM's decode nets on small
+# cells that the global route read 60 ps worse. The last repair therefore runs
+# on the global-route estimate with the flow's layer adjustments, as the
+# global-route stage and the placement gate route. repair_design and
+# repair_timing re-route the nets that they change on their own, so the router
+# is not put into its incremental mode around them. The routing is not kept:
+# the clock tree moves cells, and the global-route stage routes afresh.
+# The cells are mirrored first, so that the repair sees the final pin
+# positions. A fresh route of the repaired placement read 30 ps worse than the
+# repair's own routes on run 18 (-56.6 against -27.1 ps), so the repair works
+# to a margin of 20 ps.
 detailed_placement
 optimize_mirroring
+routing_adjustments
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+estimate_parasitics -global_routing
+set route_wns [sta::worst_slack -max -corner slow]
+set route_tns [sta::total_negative_slack -max -corner slow]
+
+detailed_placement
 check_placement -verbose
 
 # Macros must lie in the core, apart from each other, where the floorplan put them.
@@ -53,7 +75,7 @@ set messages [utl::teeStringEnd]
 if {[regexp -line {^Warning.*$} $messages warning]} {
     error $warning
 }
-report_stage 3_4_detail_place
+report_stage 3_4_detail_place [list setup_wns_route_repair "[format %.1f $route_wns] ps" setup_tns_route_repair "[format %.1f $route_tns] ps"]
 read_constraints flow/constraints/cbf_shift.sdc
 
 write_db $build/3_4_detail_place.odb

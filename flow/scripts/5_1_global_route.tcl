@@ -31,38 +31,31 @@ global_route \
 lassign [congestion [utl::teeStringEnd]] usage overflow
 estimate_parasitics -global_routing
 
-# Repair in global-route parasitics. Only the nets that the repair changes
-# are routed again: a fresh route of every net after the repair gave back 50
-# to 80 ps of it. The slew margin covers the far pins of the long buffered
-# nets, whose slew the extraction reads up to 1.5 times the estimate.
-global_route -start_incremental
+# Repair in global-route parasitics. Only the nets that a repair changes are
+# routed again: a fresh route of every net after the repair gave back 50 to 80
+# ps of it. repair_design and repair_timing route the nets that they change
+# through an incremental router of their own. Run 15 also held the router in
+# its incremental mode around them, and one edge's usage then wrapped round to
+# 65,535 inside the setup repair (GRT-0229): the two incremental routers
+# counted the same nets. The repairs now run outside that mode, and only the
+# legalization after each is routed incrementally. The slew margin covers the
+# far pins of the long buffered nets, whose slew the extraction reads up to 1.5
+# times the estimate.
 repair_design -slew_margin 20
-
-# The incremental router has wrapped an edge's usage round (65,535 on one
-# edge, GRT-0229) inside the setup repair (run 15). The repair then carries on
-# with the design routed afresh, outside the incremental mode.
-set incremental 1
-if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose} message]} {
-    puts "setup repair stopped in the incremental route ($message), routing afresh"
-    set incremental 0
-    detailed_placement
-    global_route -congestion_iterations 100 -verbose
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
-}
-repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 
-# The incremental route once wrapped its demand on M5 and M6 round (65,529
-# on one edge, GRT-0115). The design is then routed afresh.
-if {!$incremental || [catch {global_route -end_incremental} message]} {
-    puts "incremental route failed ($message), routing afresh"
-    utl::teeStringBegin
-    global_route \
-        -congestion_iterations 100 \
-        -congestion_report_file $build/reports/5_1_congestion.rpt \
-        -verbose
-    lassign [congestion [utl::teeStringEnd]] usage overflow
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%.*$} $log]} {
+    lassign [congestion $log] usage overflow
 }
 estimate_parasitics -global_routing
 

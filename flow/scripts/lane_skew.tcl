@@ -15,6 +15,7 @@ proc lane_round_skew {{pattern {^u_engine/g_lane\[(0|1)\]\.u_lane/(g_round_singl
     set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     set bucket [dbu 20.0]
     set moved 0
+    set emptied {}
     foreach lane {0 1} {
         set root_name "clknet_0_u_engine\\/g_lane\\\[$lane\\\].u_lane\\/lane_clk"
         set root [$block findNet $root_name]
@@ -45,6 +46,7 @@ proc lane_round_skew {{pattern {^u_engine/g_lane\[(0|1)\]\.u_lane/(g_round_singl
             set y 0
             foreach inst $insts {
                 set pin [$inst findITerm CLK]
+                lappend emptied [$pin getNet]
                 $pin disconnect
                 $pin connect $net
                 set box [$inst getBBox]
@@ -59,5 +61,21 @@ proc lane_round_skew {{pattern {^u_engine/g_lane\[(0|1)\]\.u_lane/(g_round_singl
         }
         puts "lane $lane: [dict size $groups] round-stage clock buffers"
     }
+    # A leaf buffer whose registers have all moved would drive nothing: it
+    # goes, with its net.
+    set removed 0
+    foreach net [lsort -unique $emptied] {
+        if {[llength [$net getITerms]] != 1} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "OUTPUT" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "lane round stage: $moved registers moved, $removed emptied leaf buffers removed"
     return $moved
 }
