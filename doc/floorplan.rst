@@ -24,12 +24,12 @@ side, so the die height ``h`` solves
 The height is then rounded up to a pair of rows (0.54 um). The width, 1.5 h, is
 then a whole number of 0.054 um sites, and the core holds whole rows.
 
-The second engine's RTL stands at commit 0501c66, where the bench passes on
-the SVD program; its placement misses the placement gate by 4 ps (run 14), so
-the freeze waits on a placement that meets it. The rule gave that synthesis
-232.47 x 154.98 um, and the floorplan stage fixes that outline: it prints the rule's outline beside the fixed one and
-stops when a synthesis would need a taller die. The first engine's freeze
-(commit c53becc, 207.36 x 138.24 um) was withdrawn with the first engine.
+The second engine's RTL is frozen at commit 0501c66, where the bench passes
+on the SVD program and the placement meets the placement gate (-46.9 ps
+against -52 ps, run 20). The rule gave that synthesis 232.47 x 154.98 um, and
+the floorplan stage fixes that outline: it prints the rule's outline beside
+the fixed one and stops when a synthesis would need a taller die. The first engine's
+freeze (commit c53becc, 207.36 x 138.24 um) was withdrawn with the first engine.
 
 .. list-table:: Fixed outline (synthesis of commit 0501c66)
    :header-rows: 1
@@ -424,7 +424,7 @@ Placement
      - ``repair_design``, legalization, then setup repair with a 10 ps margin and hold repair, at both corners
    * - detailed placement
      - ``3_4_detail_place.tcl``
-     - legalization and the checks below
+     - legalization and mirroring, then two rounds of repair on the global-route estimate (a fresh route with the global-route stage's layer adjustments, ``repair_design``, setup repair to a 20 ps margin, legalization), and the checks below
 
 Every stage reads the slow (SS, 0.63 V, 100 C) and fast (FF) corners of the LVT,
 RVT and SLVT libraries, with the macros' typical views at both. Signals route on

@@ -173,6 +173,16 @@ of each run gives its cause and its outcome.
      - not routed
      - 14,861
 
+   * - :doc:`20_route_repair_rounds`
+     - detailed placement
+     - 122,503
+     - -46.9 (gate, met), -42.0 on the placement estimate
+     - -5,180 (gate)
+     - -0.0
+     - not routed
+     - not routed
+     - 14,882
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give

@@ -11,21 +11,28 @@ set block [ord::get_db_block]
 # is not put into its incremental mode around them. The routing is not kept:
 # the clock tree moves cells, and the global-route stage routes afresh.
 # The cells are mirrored first, so that the repair sees the final pin
-# positions. A fresh route of the repaired placement read 30 ps worse than the
-# repair's own routes on run 18 (-56.6 against -27.1 ps), so the repair works
-# to a margin of 20 ps.
+# positions. A fresh route of the repaired placement read 30 to 40 ps worse
+# than the repair's own routes (run 18: -56.6 against -27.1 ps; run 19: -62.3
+# against -20.9 ps), on nets that the repair had not touched and that the
+# fresh route took round other ways. The repair therefore works to a margin of
+# 20 ps, and a second round routes the repaired placement afresh and repairs
+# what that route shows.
 detailed_placement
 optimize_mirroring
 routing_adjustments
-global_route -congestion_iterations 30
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
-estimate_parasitics -global_routing
-set route_wns [sta::worst_slack -max -corner slow]
-set route_tns [sta::total_negative_slack -max -corner slow]
+set route_figures {}
+foreach round {1 2} {
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+    lappend route_figures setup_wns_route_$round "[format %.1f [sta::worst_slack -max -corner slow]] ps"
+    repair_design
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+    estimate_parasitics -global_routing
+    lappend route_figures setup_wns_route_repair_$round "[format %.1f [sta::worst_slack -max -corner slow]] ps"
+    lappend route_figures setup_tns_route_repair_$round "[format %.1f [sta::total_negative_slack -max -corner slow]] ps"
+    detailed_placement
+}
 
-detailed_placement
 check_placement -verbose
 
 # Macros must lie in the core, apart from each other, where the floorplan put them.
@@ -75,7 +82,7 @@ set messages [utl::teeStringEnd]
 if {[regexp -line {^Warning.*$} $messages warning]} {
     error $warning
 }
-report_stage 3_4_detail_place [list setup_wns_route_repair "[format %.1f $route_wns] ps" setup_tns_route_repair "[format %.1f $route_tns] ps"]
+report_stage 3_4_detail_place $route_figures
 read_constraints flow/constraints/cbf_shift.sdc
 
 write_db $build/3_4_detail_place.odb

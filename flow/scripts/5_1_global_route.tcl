@@ -36,8 +36,9 @@ estimate_parasitics -global_routing
 # ps of it. repair_design and repair_timing route the nets that they change
 # through an incremental router of their own. Run 15 also held the router in
 # its incremental mode around them, and one edge's usage then wrapped round to
-# 65,535 inside the setup repair (GRT-0229): the two incremental routers
-# counted the same nets. The repairs now run outside that mode, and only the
+# 65,535 inside the setup repair (GRT-0229). The likely cause is that two
+# incremental routers then counted the same nets; ORFS's own global-route
+# script runs the repairs outside that mode. So do these, and only the
 # legalization after each is routed incrementally. The slew margin covers the
 # far pins of the long buffered nets, whose slew the extraction reads up to 1.5
 # times the estimate.

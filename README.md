@@ -18,16 +18,18 @@ SVD program, so every report is beamforming feedback, compared bit-exactly
 with the reference model by the bench. The program takes 892 slots, so the
 block misses the latency (1,830 cycles against 1,320) and the interval (914
 cycles against 640); three designs have been measured against that gate and
-all miss it (design review, Designs for the latency gate). The second
-engine's RTL stands at commit 0501c66, where the bench passes on the SVD
-program. Its placement misses the placement gate by 4 ps (-56.0 ps against
--52 ps, run 14, timed with the global-route stage's own router settings), so
-the RTL is **not yet frozen**; a freeze first declared on a figure of -26.4 ps
-from a gate that routed without those settings was withdrawn. The outline
-from that synthesis, 232.47 x 154.98 um, is fixed in the floorplan stage. The
-second engine is not yet routed: the routed and signed-off figures below are those of run 07, which
-carried the first engine with an exercise program in its ROM. The table says
-which figure comes from which run.
+all miss it (design review, Designs for the latency gate).
+
+**RTL freeze: commit 0501c66.** There the bench passes on the SVD program,
+and the placement meets the placement gate at -46.9 ps against -52 ps (run
+20, `make placement-gate`, on the global-route estimate routed as the
+global-route stage routes). The margin, 5.1 ps, is less than the 30 to 40 ps
+by which one global route has read worse than another on this block (runs
+18, 19). The outline from that synthesis, 232.47 x 154.98 um, is fixed in the
+floorplan stage. The second engine is not yet routed: the routed and
+signed-off figures below are those of run 07, which carried the first engine
+with an exercise program in its ROM. The table says which figure comes from
+which run.
 
 ## Targets and results
 
@@ -40,7 +42,7 @@ which figure comes from which run.
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -56.0 ps (TNS -10.8 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates | run 14, `make placement-gate`; **missed by 4 ps**; run 16, placed on the recalibrated estimate, -91.4 ps on one family (the program ROM's decode into the microword), every other within -45.6 ps |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps (TNS -5.18 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates; worst family the lanes' result bus into the register file | run 20, `make placement-gate`; **met** (5.1 ps of margin); how well it predicts the routed result is not yet measured on the second engine |
 | setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -108.7 ps, TNS -6.98 ns after the ECO round, routed and extracted | run 11 on run 07 (first engine); **open** |
 | hold at FF | 8 ps uncertainty | -2.1 ps after the ECO round | run 11; **open** |
 | slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
@@ -136,12 +138,9 @@ Open, each with its figure:
   chase at a rotation index that never occurs, a register-file word's write
   enable whose extra writes are never read, the sequencer's drain), each
   argued unreachable in Verification.
-- The RTL freeze: the placement gate is missed by 4 ps (-56.0 ps, run 14).
-  The placement estimate is now calibrated against the flow's own global
-  route. The placement on it (run 16) reads -91.4 ps on one path family,
-  from the capture's phase through the program ROM's decode into the
-  microword, whose long ROM nets repair left on small cells; every other
-  family is within -45.6 ps.
+- The placement gate is met by 5.1 ps (run 20), less than the spread
+  between one global route and another (runs 18, 19); the second engine's
+  routed result is still to show how well the gate predicts it.
 - The second engine is not yet routed. After the clock tree setup reads
   -83.9 ps on the placement estimate, with 3,023 failing endpoints launched
   by the lanes' round stage (run 15), and the global-route stage stopped
