@@ -71,6 +71,19 @@ now -5.18 ns). The gate is met by 5.1 ps, which is less than that spread. It
 is met as written; the routed result of the second engine is still to show
 how well the gate predicts it.
 
+.. image:: units_run20_placed.png
+   :alt: placed cells of run 20 coloured by unit
+
+Placed cells by unit (``flow/scripts/picture_units.tcl`` on this run's
+detailed-placement database): register file green, lanes yellow, reciprocal
+square root cyan, CORDIC magenta, sequencer with the chase, scalar file and
+ALUs red, capture dark green, output dark magenta. Each SRAM macro is drawn
+darker in its unit's colour: the two contexts' vector memories north and
+south, the capture's delay buffer west and the report buffer east. The
+lanes lie along the south-east, the register file to the west and the
+scalar file and chase to the north: the lanes' result bus that heads the
+gate's families crosses from one to the others.
+
 Outcome
 -------
 
