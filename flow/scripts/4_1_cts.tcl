@@ -211,7 +211,11 @@ read_sdc flow/constraints/cbf_func.sdc
 
 # Setup is repaired by sizing, Vt swap and cloning only. With buffering the
 # repair strung 13 buffers in series on one path into the register file.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+# The worst fifth of the failing endpoints are repaired: on run 19's tree a
+# repair of all 2,761 had WNS stalled at -53.6 ps from its first minutes and
+# was still cutting TNS after 90 minutes. The global-route stage repairs
+# again on the routed estimate.
+repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffering -verbose
 
 # Both corners are loaded, so hold is repaired at the fast one. The margin
 # covers the difference to sign-off's one-corner sessions.
