@@ -8,9 +8,10 @@ detailed-placement stage repairs in two rounds: each routes the placement
 afresh with the flow's layer adjustments, repairs the design and then setup
 to a 20 ps margin on that route, and legalizes. The cells are mirrored before
 the first round, as in run 19. Run 16's repair database (RTL of commit
-0501c66, flow of this commit), six threads; the first round gave the same
-figures as run 19's repair at eight threads (-91.4 ps before, -20.9 ps
-after).
+0501c66, flow of commit a053d81), six threads. The stage and the gate were
+run again at eight threads, the flow's count, from the same database, and
+gave the same figures to the last digit (the stage's report and the gate's
+-46.9 and -5,179.7 ps); the first round also equals run 19's repair.
 
 .. list-table::
    :header-rows: 1
