@@ -443,3 +443,48 @@ read for its constraints there and is timed by sign-off.
 macro's orientation, pin side, edge, keep-out and channel, the edge and layer of
 every port group, the eight chains and their balance, the scan enable on every
 scan flop, and the signal and supply layers against the specification's limits.
+
+Clock tree and routing
+----------------------
+
+.. list-table:: Settings by stage
+   :header-rows: 1
+
+   * - stage
+     - script
+     - settings
+   * - clock tree
+     - ``4_1_cts.tcl``
+     - SRAM clock pins off the tree while it is built; ``BUFx16f`` root,
+       ``BUFx4`` to ``BUFx12f`` buffers every 40 um, sink clusters of 16 within
+       30 um; a ``BUFx16f`` at the clock pin; each SRAM clock pin on a
+       ``BUFx12f`` of its own, tapped from the tree net that brings it nearest
+       the registers' mean arrival; 20 round-stage registers of each lane one
+       tree level earlier (``lane_skew.tcl``); setup repair without buffering
+       on the worst fifth of the failing endpoints, hold repair to a 10 ps
+       margin at FF
+   * - global route
+     - ``5_1_global_route.tcl``
+     - buffer chains of three or more removed; capacity kept back on M2
+       (45%), M3 (30%) and M4 to M7 (15%); ``repair_design`` with a 20 ps slew
+       margin, then setup repair without buffering on the worst fifth of the
+       failing endpoints and hold repair, each on the global-route estimate
+       and outside the router's incremental mode, with only the legalized
+       cells routed again
+   * - detailed route
+     - ``5_2_detail_route.tcl``
+     - eight threads, pinned, since the router's result depends on the count
+   * - fill and final
+     - ``6_1_fill.tcl``, ``6_2_final.tcl``
+     - plain fillers in each flavour; netlist, DEF and SDC, then the
+       extraction with the platform's via resistances, one SPEF for both
+       corners
+   * - ECO
+     - ``7_1_eco.tcl``
+     - repair on the routed database's own extraction, only new and resized
+       cells legalized, only their nets routed again
+
+The clock tree and global-route stages repair a fifth of the failing
+endpoints because a repair of all of them ran for over an hour on the second
+engine's trees with WNS unchanged after its first minutes (run 21). The ECO
+stage is meant to take the rest on the extraction.
