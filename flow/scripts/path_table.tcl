@@ -3,6 +3,7 @@
 #
 #   TABLE_DB     the stage's database
 #   TABLE_MODE   gate: ideal clock, the placement gate's fresh global route
+#                placed: ideal clock, the flow's placement estimate
 #                placement: propagated clock, the flow's placement estimate
 #                global_route: propagated clock, a fresh global route with the
 #                  global-route stage's layer adjustments
@@ -15,14 +16,15 @@
 # A pair that names no pin, or that has no constrained path, is an error.
 source flow/scripts/open.tcl
 set mode $::env(TABLE_MODE)
-if {$mode ni {gate placement global_route extracted}} {
-    error "TABLE_MODE $mode: not one of gate placement global_route extracted"
+if {$mode ni {gate placed placement global_route extracted}} {
+    error "TABLE_MODE $mode: not one of gate placed placement global_route extracted"
 }
-if {$mode ne "gate"} {
+if {$mode ni {gate placed}} {
     set ::clock_tree_built 1
 }
 open_stage $::env(TABLE_DB)
 switch $mode {
+    placed -
     placement {
         estimate_parasitics -placement
     }

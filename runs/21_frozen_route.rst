@@ -1,0 +1,87 @@
+21 The frozen RTL through the clock tree and routing
+====================================================
+
+Run 20's detailed-placement database (RTL of commit 0501c66, the freeze)
+taken through the flow's clock-tree, global-route, detailed-route, fill and
+final stages, at eight threads, with the scripts of commit a6ae5b9. The
+stages were run one after the other from a checkout of that commit, with
+run 20's database in its build folder.
+
+Clock tree
+----------
+
+Two attempts before this one were stopped by hand, and are recorded here
+because they decided the stage's settings:
+
+- Run 19's placement, with the stage's setup repair of every failing
+  endpoint (2,761): WNS went from -66.1 to -53.6 ps in the first minutes and
+  stayed there; TNS was still falling after 90 minutes (-57.5 to -25.3 ns on
+  the repair's count). A run 20 copy at six threads behaved alike. Both were
+  stopped, and the stage now repairs the worst fifth of the failing
+  endpoints (commit a6ae5b9). The global-route stage repairs again on its
+  own estimate.
+- Run 15's tree through the global-route stage, whose repairs now run
+  outside the router's incremental mode (commit ff6417c): the design repair,
+  the legalization and the incremental route passed; the setup repair ran 75
+  minutes without a router error and had reached 1,130 of 3,427 endpoints
+  when it was stopped. That stage now also repairs the worst fifth.
+
+.. list-table:: Clock-tree stage (``build/cbf/reports/4_1_cts.txt``)
+   :header-rows: 1
+
+   * - figure
+     - run 15 (run 14's placement)
+     - this run
+   * - setup WNS at SS, placement estimate, before the repair
+     - —
+     - -63.9 ps (2,721 failing endpoints)
+   * - setup WNS at SS after the repair
+     - -83.9 ps, TNS -97.2 ns
+     - -54.5 ps, TNS -23.9 ns
+   * - hold WNS at FF
+     - +10.0 ps
+     - +9.1 ps (1,824 hold buffers, 1.0% of cell area)
+   * - clock spread at the registers, SS
+     - 112.7 ps
+     - 61.6 ps (latency 227.7 to 289.4 ps)
+   * - worst clock pin slew, SS
+     - 49.3 ps
+     - 44.5 ps
+   * - worst slew inside the tree, SS
+     - 172.3 ps (CORDIC's gated tree)
+     - 87.5 ps (CORDIC's gated tree)
+   * - cells, utilization
+     - —
+     - 124,985, 53.1% of the core, SLVT 8.0%
+
+The round-stage skew step (flow/scripts/lane_skew.tcl) ran inside the stage
+for the first time: 40 registers of the two lanes' round stages on seven
+early buffers, no leaf buffer left empty. The SRAM clock pins arrive within
+-5.3 to +10.5 ps of the registers' mean.
+
+Global route
+------------
+
+.. list-table:: Global-route stage (``build/cbf/reports/5_1_global_route.txt``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - overflow, usage
+     - 0, 37.8% (after the repairs' incremental route as well)
+   * - setup WNS at SS before the repair (global-route estimate, propagated clock)
+     - -70.8 ps, 742 failing endpoints
+   * - after the setup repair (148 endpoints, 792 cells resized, 739 of them by Vt)
+     - **-39.2 ps, TNS -2.49 ns**, 358 endpoints
+   * - hold WNS at FF
+     - +5.7 ps (7 hold buffers here; 1.4% of cell area in all)
+   * - clock spread at the registers, SS
+     - 81.2 ps (latency 252.4 to 333.6 ps); 61.6 ps on the clock-tree stage's estimate
+   * - worst slew inside the tree, SS
+     - 122.0 ps, at a leaf buffer of the CORDIC's gated tree
+   * - cells, utilization
+     - 125,884, 53.4% of the core, SLVT 8.5%
+
+The stage's repairs ran outside the router's incremental mode, and no
+router error came (run 15 had stopped on GRT-0229 inside its repair). The
+whole stage took 40 minutes.
