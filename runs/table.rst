@@ -183,6 +183,16 @@ of each run gives its cause and its outcome.
      - not routed
      - 14,882
 
+   * - :doc:`21_frozen_route`
+     - global route (detailed route running)
+     - 125,884
+     - -39.2 (global-route estimate, propagated clock)
+     - -2,485
+     - +5.7
+     - 0
+     - not yet
+     - 15,232
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give

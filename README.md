@@ -141,10 +141,10 @@ Open, each with its figure:
 - The placement gate is met by 5.1 ps (run 20), less than the spread
   between one global route and another (runs 18, 19); the second engine's
   routed result is still to show how well the gate predicts it.
-- The second engine is not yet routed. After the clock tree setup reads
-  -83.9 ps on the placement estimate, with 3,023 failing endpoints launched
-  by the lanes' round stage (run 15), and the global-route stage stopped
-  inside its repair on a router error (GRT-0229).
+- The second engine's frozen RTL has reached global route (run 21): setup
+  -39.2 ps (TNS -2.49 ns) on the global-route estimate with the built tree,
+  hold +5.7 ps, overflow 0, clock spread 81.2 ps. Its detailed route,
+  extraction and sign-off are still to come.
 - The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
   ports (Integration notes).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
