@@ -113,10 +113,12 @@ Closed:
 - the cause of the rtl check's unproved registers (synthesis merged duplicate
   registers and moved a table's address register into its ROM), fixed in the
   RTL; the check passed on synthesized and placed netlists with the fix;
+- the RTL freeze at commit 0501c66, with the placement gate met at -46.9 ps
+  (run 20) and the outline fixed in the floorplan stage;
 - the flow from synthesis to the ECO round, which ran to its end on run 07's
   routed database with 0 router violations (run 11);
-- CI through global placement and the scan stitch, 19.6 minutes on a clean
-  clone;
+- CI through global placement and the scan stitch, 17.9 to 25.5 minutes on
+  clean clones (the longer ones beside flow runs);
 - hand-off views with a read-back check (`make check-views`).
 
 Open, each with its figure:
