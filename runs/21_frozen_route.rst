@@ -85,3 +85,68 @@ Global route
 The stage's repairs ran outside the router's incremental mode, and no
 router error came (run 15 had stopped on GRT-0229 inside its repair). The
 whole stage took 40 minutes.
+
+Path table at the clock tree and global route
+---------------------------------------------
+
+The 20 worst endpoints of a fresh global route of the global-route stage's
+database (``flow/scripts/path_table.tcl``, mode ``global_route``; it reads
+-39.0 ps where the stage's own route read -39.2 ps), with their slack on the
+clock-tree stage's database and placement estimate (mode ``placement``).
+Slack in ps at SS; the placed and routed columns are still to be added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start, end
+     - clock tree
+     - global route
+   * - lane 1 round context copy, scalar file context 0 word 476
+     - -41.4
+     - -39.0
+   * - lane 1 round context copy, scalar file context 0 word 248
+     - -36.9
+     - -37.4
+   * - lane 1 round context copy, scalar file context 1 word 234
+     - -42.2
+     - -37.3
+   * - lane 1 round context copy, scalar file context 1 word 176
+     - -37.1
+     - -36.8
+   * - lane 1 round context copy, scalar file context 0 word 234
+     - -41.5
+     - -36.5
+   * - lane 0 round context copy, register-file bank 1 word 494
+     - +4.4
+     - -33.9
+   * - lane 0 round context copy, register-file bank 1 word 590
+     - +4.0
+     - -31.8
+   * - lane 0 round context copy, register-file bank 1 word 718
+     - +7.4
+     - -31.5
+   * - lane 0 round context copy, register-file bank 1 word 654
+     - +4.4
+     - -30.8
+   * - register-address copy 3, lane 1 operand_b_q[1]
+     - +53.7
+     - -30.7
+   * - lane 0 round context copy, register-file bank 1 word 622
+     - +11.3
+     - -30.2
+
+Every one of the 20 starts at a lane's round-stage context copy, but one (the
+sequencer's register-address copy into lane 1's operand). Into the scalar
+file the clock-tree estimate already saw them; lane 0's paths into the
+register file and the address copy into the operand gained 35 to 84 ps of
+delay from the placement estimate to the global route, which is where the
+router takes these nets round the register file.
+
+Detailed route
+--------------
+
+Started at 14:17 with eight threads. The router's first pass left 89,878
+violations after 30 minutes (run 07: 59,661 after 19 minutes), and its peak
+memory reached 41.9 GB of the machine's 47 (run 07: 31.7 GB). At the end of
+the session its first repair iteration was under way; the run's result, and
+the fill, extraction, ECO and sign-off after it, are not yet measured.
