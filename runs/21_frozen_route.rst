@@ -139,8 +139,8 @@ Every one of the 20 starts at a lane's round-stage context copy, but one (the
 sequencer's register-address copy into lane 1's operand). Into the scalar
 file the clock-tree estimate already saw them; lane 0's paths into the
 register file and the address copy into the operand gained 35 to 84 ps of
-delay from the placement estimate to the global route, which is where the
-router takes these nets round the register file.
+delay from the placement estimate to the global route; which of their nets
+take that delay has not yet been read.
 
 Detailed route
 --------------
