@@ -20,7 +20,8 @@ because they decided the stage's settings:
   stopped, and the stage now repairs the worst fifth of the failing
   endpoints (commit a6ae5b9). The global-route stage repairs again on its
   own estimate.
-- Run 15's tree through the global-route stage, whose repairs now run
+- Run 15's tree, with that run's round-stage skew trial applied, through
+  the global-route stage, whose repairs now run
   outside the router's incremental mode (commit ff6417c): the design repair,
   the legalization and the incremental route passed; the setup repair ran 75
   minutes without a router error and had reached 1,130 of 3,427 endpoints
