@@ -24,8 +24,10 @@ because they decided the stage's settings:
   the global-route stage, whose repairs now run
   outside the router's incremental mode (commit ff6417c): the design repair,
   the legalization and the incremental route passed; the setup repair ran 75
-  minutes without a router error and had reached 1,130 of 3,427 endpoints
-  when it was stopped. That stage now also repairs the worst fifth.
+  minutes without a router error (WNS from -115.4 ps to about -73 ps early,
+  then held there), and
+  was at its 1,130th iteration over 3,427 failing endpoints when it was
+  stopped. That stage now also repairs the worst fifth.
 
 .. list-table:: Clock-tree stage (``build/cbf/reports/4_1_cts.txt``)
    :header-rows: 1

@@ -48,9 +48,10 @@ detailed_placement
 global_route -end_incremental
 
 # Each move of the setup repair re-routes its nets, so a repair of every
-# failing endpoint is slow here: on run 15's tree it had worked through a
-# third of 3,427 endpoints in 75 minutes. The stage repairs the worst fifth;
-# the ECO stage takes the rest on the extraction.
+# failing endpoint is slow here: on run 15's tree it went from -115.4 to
+# about -73 ps early, then held there, and after 75 minutes it was at its
+# 1,130th iteration over 3,427 failing endpoints. The stage repairs the worst
+# fifth; the ECO stage takes the rest on the extraction.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffering -verbose
 repair_timing -hold -hold_margin 10 -verbose
