@@ -148,8 +148,42 @@ take that delay has not yet been read.
 Detailed route
 --------------
 
-Started at 14:17 with eight threads. The router's first pass left 89,878
-violations after 30 minutes (run 07: 59,661 after 19 minutes), and its peak
-memory reached 41.9 GB of the machine's 47 (run 07: 31.7 GB). At the end of
-the session its first repair iteration was under way; the run's result, and
-the fill, extraction, ECO and sign-off after it, are not yet measured.
+Started at 14:17 with eight threads. Violations after each of the router's
+iterations, with the time each took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - this run
+     - run 07 (first engine)
+   * - 0
+     - 89,878 (30 min)
+     - 59,661 (19 min)
+   * - 1
+     - 39,256 (37 min)
+     - 22,274 (24 min)
+   * - 2
+     - 37,377 (34 min)
+     - 20,714 (22 min)
+   * - 3
+     - 4,702 (24 min)
+     - 1,658 (16 min)
+   * - 4
+     - 1,130 (9 min)
+     - 164 (6 min)
+   * - 5
+     - 363 (4 min)
+     - 3 (1 min)
+   * - 6, 7
+     - 143, 84 (2 min each)
+     - 2, 2
+   * - later
+     - 2 from about the 10th iteration on, still 2 at the 17th (17:11)
+     - 0
+
+Peak memory was 42.5 GB of the machine's 47 (run 07: 31.7 GB); nothing else
+can run beside this router. When the session ended the router was still
+iterating on its last 2 violations, so the stage had not yet written its
+database. The fill, extraction, ECO and sign-off after it are not yet
+measured.

@@ -184,7 +184,7 @@ of each run gives its cause and its outcome.
      - 14,882
 
    * - :doc:`21_frozen_route`
-     - global route (detailed route running)
+     - global route; detailed route at 2 violations, still iterating
      - 125,884
      - -39.2 (global-route estimate, propagated clock)
      - -2,485

@@ -145,7 +145,8 @@ Open, each with its figure:
   routed result is still to show how well the gate predicts it.
 - The second engine's frozen RTL has reached global route (run 21): setup
   -39.2 ps (TNS -2.49 ns) on the global-route estimate with the built tree,
-  hold +5.7 ps, overflow 0, clock spread 81.2 ps. Its detailed route,
+  hold +5.7 ps, overflow 0, clock spread 81.2 ps. Its detailed route was
+  down to 2 violations and still iterating when the session ended; the
   extraction and sign-off are still to come.
 - The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
   ports (Integration notes).
