@@ -178,9 +178,12 @@ iterations, with the time each took:
    * - 6, 7
      - 143, 84 (2 min each)
      - 2, 2
-   * - later
-     - 2 from about the 10th iteration on, still 2 at the 17th (17:11)
-     - 0
+   * - 8 to 13
+     - 52, 19, 17, 17, 3, 3
+     - 2, 2, 0
+   * - 14 on
+     - 2, still 2 after the 17th (17:11)
+     - —
 
 Peak memory was 42.5 GB of the machine's 47 (run 07: 31.7 GB); nothing else
 can run beside this router. When the session ended the router was still
