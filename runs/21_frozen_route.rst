@@ -180,7 +180,7 @@ iterations, with the time each took:
      - 2, 2
    * - 8 to 13
      - 52, 19, 17, 17, 3, 3
-     - 2, 2, 0
+     - 0 at the 8th
    * - 14 on
      - 2, still 2 after the 17th (17:11)
      - —
