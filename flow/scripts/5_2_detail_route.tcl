@@ -5,8 +5,13 @@ set block [ord::get_db_block]
 
 # The thread count is pinned, since the router's result depends on it.
 set_thread_count 8
+# The router stops after its 30th iteration. In run 21 it reached 2
+# violations at its 14th and held them through its 19th, at about 1.5
+# minutes an iteration; its default of 64 would have spent another 70
+# minutes on them. The ECO stage routes again and reports what is left.
 detailed_route \
     -output_drc $build/reports/5_2_route_drc.rpt \
+    -droute_end_iter 30 \
     -verbose 1
 
 # ASAP7 has no antenna rules; a repair would cost another detailed route.
