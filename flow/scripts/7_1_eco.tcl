@@ -160,10 +160,46 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
+# A detailed route on a routed block can stop with DRT-1231, a pin without
+# an access point, on a net that the ECO did not touch. The wires of the
+# nets on the pins that the log names are destroyed too, and the route runs
+# again, at most twice more. The log is the stage's own, as the makefile
+# writes it.
+proc eco_route {report log_file} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+            return $attempt
+        }
+        if {$attempt >= 2 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+            error $message
+        }
+        set log [open $log_file]
+        set text [read $log]
+        close $log
+        set destroyed 0
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+                continue
+            }
+            puts "eco route: wires of [[$iterm getNet] getName] destroyed for $pin"
+            odb::dbWire_destroy [[$iterm getNet] getWire]
+            incr destroyed
+        }
+        if {!$destroyed} {
+            error $message
+        }
+    }
+}
+
 set_thread_count 8
-detailed_route \
-    -output_drc $build/reports/7_1_route_drc.rpt \
-    -verbose 1
+set route_retries [eco_route $build/reports/7_1_route_drc.rpt $build/logs/7_1_eco.log]
 
 set violations 0
 set drc [open $build/reports/7_1_route_drc.rpt]
@@ -189,4 +225,5 @@ save_stage 7_1_eco [list \
     clock_buffers_resized $clock_resized \
     cells_added $added \
     nets_routed_again [dict size $touched] \
+    route_retries $route_retries \
     router_violations $violations]
