@@ -119,7 +119,6 @@ puts [format "clock skew: mean %.1f ps at the slow corner, %d registers more tha
     $mean $late_registers $clock_resized]
 
 remove_fillers
-global_route -start_incremental
 
 # one tie cell for each load, which placement repair did not yet do in run 06
 source flow/scripts/tie_cells.tcl
@@ -152,13 +151,42 @@ foreach inst [$block getInsts] {
     }
 }
 
+# nets that the detailed route's report names, routed again too
+set drc_nets 0
+if {[file exists $build/reports/5_2_route_drc.rpt]} {
+    set drc [open $build/reports/5_2_route_drc.rpt]
+    while {[gets $drc line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\/ /} $name]]
+            }
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr drc_nets
+            }
+        }
+    }
+    close $drc
+}
+puts "eco route: $drc_nets nets of the detailed route's violations routed again"
+
 # wires of new, moved and resized cells, routed again
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -allow_congestion
+# The global router is not kept in its incremental mode during the repairs:
+# on run 21's routed database its update of a changed net stopped the stage
+# with GRT-0703 (no route segment at a pin's position) four times, at the
+# same move of the setup repair whether the router's routes came from the
+# routed database's guides or from a fresh route, and earlier with buffering
+# or pin swaps left out. The router routes every net afresh after the
+# repairs instead. Its guides serve the nets whose wires went; every other
+# net keeps its wires.
+routing_adjustments
+global_route -congestion_iterations 100 -allow_congestion
 
 # A detailed route on a routed block can stop with DRT-1231, a pin without
 # an access point, on a net that the ECO did not touch. The wires of the
