@@ -148,8 +148,13 @@ take that delay has not yet been read.
 Detailed route
 --------------
 
-Started at 14:17 with eight threads. Violations after each of the router's
-iterations, with the time each took:
+The first attempt started at 14:17 with eight threads and was still
+iterating on its last 2 violations, at its 19th iteration, when the
+session ended, so it wrote no database. It was run again from the
+global-route stage's database, again at eight threads, with the router now
+stopping after its 30th iteration (commit 68413cb; the
+counts of the two attempts were equal up to the 19th iteration). Violations
+after each iteration, with the time each took in the second attempt:
 
 .. list-table::
    :header-rows: 1
@@ -158,22 +163,22 @@ iterations, with the time each took:
      - this run
      - run 07 (first engine)
    * - 0
-     - 89,878 (30 min)
+     - 89,878 (24 min)
      - 59,661 (19 min)
    * - 1
-     - 39,256 (37 min)
+     - 39,256 (33 min)
      - 22,274 (24 min)
    * - 2
-     - 37,377 (34 min)
+     - 37,377 (29 min)
      - 20,714 (22 min)
    * - 3
-     - 4,702 (24 min)
+     - 4,702 (21 min)
      - 1,658 (16 min)
    * - 4
-     - 1,130 (9 min)
+     - 1,130 (8 min)
      - 164 (6 min)
    * - 5
-     - 363 (4 min)
+     - 363 (3 min)
      - 3 (1 min)
    * - 6, 7
      - 143, 84 (2 min each)
@@ -181,12 +186,274 @@ iterations, with the time each took:
    * - 8 to 13
      - 52, 19, 17, 17, 3, 3
      - 0 at the 8th
-   * - 14 on
-     - 2, still 2 after the 17th (17:11)
+   * - 14 to 20
+     - 2
+     - —
+   * - 21 to 28
+     - 1
      - —
 
-Peak memory was 42.5 GB of the machine's 47 (run 07: 31.7 GB); nothing else
-can run beside this router. When the session ended the router was still
-iterating on its last 2 violations, so the stage had not yet written its
-database. The fill, extraction, ECO and sign-off after it are not yet
-measured.
+The stage took 2 h 33 min, with a peak of 43.1 GB of the machine's 47
+(run 07: 31.7 GB); nothing else can run beside this router. The one
+violation left is a metal spacing on M3 between VSS and the root net of the
+CORDIC's gated clock tree (``clknet_0_u_engine/u_cordic/cordic_clk``), which
+carries the tree's double-spacing rule. Wire: 1.05 m, 1,762,786 vias, no
+signal wire on M8 or M9.
+
+Fill and extraction
+-------------------
+
+Fill took one minute and the final stage (extraction, files, reports)
+four.
+
+.. list-table:: Final stage (``build/cbf/reports/6_2_final.txt``)
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - extracted (``6_2_final``)
+   * - setup WNS at SS
+     - -39.2 ps
+     - **-51.6 ps**, 68 failing endpoints, TNS -0.754 ns
+   * - hold WNS at FF
+     - +5.7 ps
+     - **-0.3 ps**, one endpoint (an SRAM write-data input)
+   * - clock latency at SS, min / mean / max
+     - 252.4 / — / 333.6 ps
+     - 221.8 / 264.3 / 297.6 ps, spread 75.8 ps
+   * - worst slew inside the tree, SS
+     - 122.0 ps
+     - 101.1 ps, at a leaf buffer of the CORDIC's gated tree
+   * - SRAM clock pins against the registers' mean, SS
+     - —
+     - -9.5 to +5.0 ps
+
+The worst path after extraction is run 07's first class, which the global
+route did not show as the worst: the sequencer's register-address copy
+``g_register_address[0].u_copy/q[3]`` into lane 0's ``operand_a_q[5]``. Its
+inverter in the register file (``u_regfile/_21909_``, INVx2) takes 188 ps
+and three placement buffers behind it another 248 ps to the read mux;
+the lane's round stage, the worst class at global route, is no longer in
+front.
+
+Path table
+----------
+
+The 20 worst endpoints of a fresh global route of the global-route stage's
+database, on each stage's database and estimate (``flow/scripts/path_table.tcl``):
+placed and gate on run 20's detailed-placement database (ideal clock, the
+flow's placement estimate and the placement gate's fitted global route),
+clock tree on the clock-tree stage's database (placement estimate,
+propagated clock), global route on the global-route stage's database (fresh
+route), and extracted on ``6_2_final`` with its SPEF. Slack in ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start, end
+     - placed
+     - gate
+     - clock tree
+     - global route
+     - extracted
+   * - lane 1 round context copy, scalar file context 0 word 476
+     - -32.8
+     - -36.4
+     - -41.4
+     - -39.0
+     - -8.4
+   * - lane 1 round context copy, scalar file context 0 word 248
+     - -13.0
+     - -13.5
+     - -36.9
+     - -37.4
+     - -5.2
+   * - lane 1 round context copy, scalar file context 1 word 234
+     - -22.6
+     - +1.8
+     - -42.2
+     - -37.3
+     - -17.0
+   * - lane 1 round context copy, scalar file context 1 word 176
+     - -13.0
+     - -24.2
+     - -37.1
+     - -36.8
+     - +0.5
+   * - lane 1 round context copy, scalar file context 0 word 234
+     - -21.8
+     - +2.7
+     - -41.5
+     - -36.5
+     - -16.7
+   * - lane 1 round context copy, scalar file context 1 word 170
+     - -19.1
+     - +4.1
+     - -38.8
+     - -35.7
+     - -10.6
+   * - lane 1 round context copy, scalar file context 0 word 176
+     - -11.9
+     - -22.2
+     - -36.2
+     - -34.7
+     - +0.7
+   * - lane 0 round context copy, register-file bank 1 word 494
+     - +11.0
+     - -2.2
+     - +4.4
+     - -33.9
+     - +36.4
+   * - lane 1 round context copy, scalar file context 1 word 48
+     - -9.0
+     - -19.4
+     - -34.5
+     - -32.5
+     - +3.0
+   * - lane 1 round context copy, scalar file context 0 word 48
+     - -9.2
+     - -19.2
+     - -34.8
+     - -31.9
+     - +2.9
+   * - lane 0 round context copy, register-file bank 1 word 590
+     - +10.6
+     - +0.1
+     - +4.0
+     - -31.8
+     - +36.1
+   * - lane 1 round context copy, scalar file context 1 word 476
+     - -26.1
+     - -28.9
+     - -33.5
+     - -31.6
+     - -0.8
+   * - lane 1 round context copy, scalar file context 0 word 170
+     - -16.0
+     - +8.1
+     - -35.7
+     - -31.6
+     - -7.2
+   * - lane 0 round context copy, register-file bank 1 word 718
+     - +16.0
+     - +1.6
+     - +7.4
+     - -31.5
+     - +40.9
+   * - lane 0 round context copy, register-file bank 1 word 654
+     - +9.9
+     - -0.6
+     - +4.4
+     - -30.8
+     - +36.5
+   * - register-address copy 3, lane 1 operand_b_q[1]
+     - +78.9
+     - +39.4
+     - +53.7
+     - -30.7
+     - -15.0
+   * - lane 1 round context copy, scalar file context 1 word 186
+     - -21.4
+     - -16.4
+     - -40.3
+     - -30.4
+     - -6.8
+   * - lane 0 round context copy, register-file bank 1 word 622
+     - +20.1
+     - +7.0
+     - +11.3
+     - -30.2
+     - +43.1
+   * - lane 1 round context copy, scalar file context 1 word 187
+     - -34.4
+     - +6.6
+     - -43.2
+     - -29.4
+     - -1.1
+   * - lane 1 round context copy, scalar file context 0 word 424
+     - -11.6
+     - -25.0
+     - -27.2
+     - -28.5
+     - -16.7
+
+What the table shows:
+
+- On these paths the global route is the most pessimistic estimate: the
+  extraction reads 12 to 73 ps better, 38 ps on average. Lane 0's paths into
+  the register file swing most: +4 to +11 ps on the clock tree, -31 to -34
+  on the global route, +36 to +43 extracted.
+- The placed and clock-tree columns take the same placement estimate; the
+  clock tree, with the stage's repairs, reads 6 to 26 ps worse on every
+  one of these paths.
+- Where the route went wrong is the register-address copy into a lane
+  operand: +78.9 ps placed, +39.4 ps at the gate, -15.0 ps extracted. The
+  worst extracted path is of the same class (-51.6 ps), and the estimates
+  before the route saw neither. So the placement still judges this class
+  too kindly, by 94 ps on this path; the lanes' round stage, by contrast,
+  was judged too harshly.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/cbf.toml -D final=6_2_final -j 6`` on the routed
+database before the ECO, with the synthesis netlist of commit 0501c66,
+ran 39 minutes beside the ECO stage::
+
+   SIGNOFF FAIL cbf (not signed off): 23 passed; failed: rtl, record; open: slack, electrical, goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - rtl
+     - every compare point of the routed netlist matched (7 of 8 items); the
+       eighth item fails only because the pending row for this check
+       (3,130 unproved registers in run 07) no longer has a miss under it.
+       54 of 26,026 compare points rest on 20,000 random cycles. The row
+       is removed.
+   * - slack
+     - setup at SS -51.6 ps, 68 of 25,585 endpoints, TNS -0.754 ns; hold at
+       FF -0.25 ps on one endpoint in both modes (an SRAM's write data)
+   * - electrical
+     - 30 pins over the 320 ps slew limit at SS, 24 at TT, 13 at FF; worst
+       520 ps at the 15 loads of one INVx1 (``u_engine/_2533_``, the
+       inverted predicate bit 0); the register file's repair buffers at up to
+       342 ps
+   * - drc, lvs, routing
+     - pass
+   * - ir
+     - pass, 1.06% (7.41 mV) on VDD, 7.61 mV on VSS
+   * - power
+     - 83.8 mW at the sign-off corner (run 07: 62.1 mW)
+   * - goals
+     - interval 914 and latency 1,830 cycles (pending rows)
+   * - record
+     - fails: this run's figures differ from those recorded for run 07
+       (cells, area, power, slack, interval); the release run records its
+       own
+   * - gatesim, equiv, bench, coverage, mutants, clocks, sdc, constrained, exceptions, corners, parasitics, macros, grid, crossings, structure, design, placement, size
+     - pass
+
+ECO
+---
+
+The ECO stage (7_1_eco) on this database stopped four times with GRT-0703
+inside its setup repair::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: 7_1_eco.tcl, 134 GRT-0703
+
+- first at the 51st move (-18.4 ps on the repair's estimate), with the
+  global router in its incremental mode from the routed database's guides;
+- then at the 30th move with buffering left out, and at the 14th with
+  only sizing and Vt swap: the repair's own moves were not the cause;
+- then at the 51st move again after a fresh global route ahead of the
+  incremental mode: the router's update of a changed net fails whatever
+  its routes came from.
+
+The stage now repairs without the router's incremental mode, routes every
+net afresh after the repairs for the guides of the nets whose wires go, and
+keeps every other net's wires. The net of the detailed route's one
+violation is routed again too.
