@@ -27,6 +27,25 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
+# the pins of every signal net as routed: a net whose pins change keeps a
+# wire that does not reach them (a removed buffer's loads, pin swaps)
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set routed_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set routed_pins [$net getName] [net_pins $net]
+    }
+}
+
 # Every net that the repair leaves alone keeps its extraction, and the nets
 # that it changes are estimated from placement. Repaired on a fresh global
 # route of every net instead, run 07's database showed 5 failing endpoints
@@ -150,6 +169,21 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets whose pins changed, though none of their cells did: on run 21 the
+# detailed route stopped with DRT-0206 (checkConnectivity) on a net whose
+# buffer the setup repair had removed.
+set changed_pins 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_pins $net]} {
+        dict set touched $name $net
+        incr changed_pins
+    }
+}
+puts "eco route: $changed_pins nets with changed pins routed again"
 
 # nets that the detailed route's report names, routed again too
 set drc_nets 0

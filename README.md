@@ -22,14 +22,14 @@ all miss it (design review, Designs for the latency gate).
 
 **RTL freeze: commit 0501c66.** There the bench passes on the SVD program,
 and the placement meets the placement gate at -46.9 ps against -52 ps (run
-20, `make placement-gate`, on the global-route estimate routed as the
-global-route stage routes). The margin, 5.1 ps, is less than the 30 to 40 ps
-by which one global route has read worse than another on this block (runs
-18, 19). The outline from that synthesis, 232.47 x 154.98 um, is fixed in the
-floorplan stage. The second engine is not yet routed: the routed and
-signed-off figures below are those of run 07, which carried the first engine
-with an exercise program in its ROM. The table says which figure comes from
-which run.
+20, `make placement-gate`). The outline from that synthesis, 232.47 x 154.98
+um, is fixed in the floorplan stage. Run 21 took that placement through the
+clock tree, routing and extraction: the routed database before the ECO misses
+setup at SS by 51.6 ps on 68 endpoints (TNS -0.754 ns) and hold at FF by
+0.25 ps on one endpoint, and 30 pins exceed the slew limit; sign-off's rtl,
+drc, lvs, gatesim, equiv, ir and power checks pass on it. The table says
+which figure comes from which run; rows still from run 07 or run 11 carried
+the first engine.
 
 ## Targets and results
 
@@ -43,19 +43,19 @@ which run.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps (TNS -5.18 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates; worst family the lanes' result bus into the register file | run 20, `make placement-gate`; **met** (5.1 ps of margin); how well it predicts the routed result is not yet measured on the second engine |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -108.7 ps, TNS -6.98 ns after the ECO round, routed and extracted | run 11 on run 07 (first engine); **open** |
-| hold at FF | 8 ps uncertainty | -2.1 ps after the ECO round | run 11; **open** |
-| slew | 320 ps | 216 pins over at SS, worst 439 ps | sign-off, run 07; **open** |
-| routing, DRC, LVS | clean | 0 router violations, global-route overflow 0, drc and lvs pass | sign-off, run 07; ECO route 0 violations (run 11) |
-| static IR drop | within 3% per rail | 1.05% (7.3 mV) | sign-off, run 07 |
-| power | stated | 62.1 mW at the sign-off corner, 27.3 mW of it in the macros | sign-off, run 07 |
-| clock | port skew within 5% of the period | 46.8 ps at SS (limit 52.1), spread 85.2 ps at the registers | sign-off, run 07 |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -51.6 ps, TNS -0.754 ns, 68 of 25,585 endpoints, routed and extracted before the ECO; worst from the sequencer's register-address copies through the register file's read mux into the lane operands | sign-off of run 21 (`-D final=6_2_final`); **open** |
+| hold at FF | 8 ps uncertainty | -0.25 ps on one SRAM write-data input, before the ECO | sign-off of run 21; **open** |
+| slew | 320 ps | 30 pins over at SS, worst 520 ps at the 15 loads of one INVx1 (inverted predicate bit 0); register file up to 342 ps | sign-off of run 21; **open** |
+| routing, DRC, LVS | clean | global-route overflow 0; detailed route 1 violation (a spacing on M3 between VSS and a clock root net) at its 30-iteration cap; sign-off's drc, lvs and routing pass | run 21 |
+| static IR drop | within 3% per rail | 1.06% (7.41 mV) on VDD, 7.61 mV on VSS | sign-off of run 21 |
+| power | stated | 83.8 mW at the sign-off corner; its instance table sums to 72.8 mW, of which 16.3 mW in the six SRAMs and 1.0 mW leakage | sign-off of run 21 |
+| clock | port skew within 5% of the period | sign-off's clocks check passes (10 of 10); spread 75.8 ps at the registers at SS, SRAM clock pins within -9.5 to +5.0 ps of the registers' mean | sign-off and final stage of run 21 |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), by the rule on the synthesis of 0501c66, fixed in the floorplan stage | run 14 |
-| SLVT share | at most 25% of cells | 3.33% | run 11, `checks/vt_share.tcl` |
-| hold buffers | under 8% of cell area | 2.03% | run 11, `checks/hold_buffers.tcl` |
-| layers | signals M1 to M7, M8 and M9 supply only | routed on M2 to M7 (M8, M9 no signal wire) | sign-off routing, run 07 |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained and exceptions pass on the routed database | sign-off, run 07 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; rtl, slack and electrical open | run 07 (first engine) |
+| SLVT share | at most 25% of cells | 8.5% | detailed-route stage of run 21 (the stage report) |
+| hold buffers | under 8% of cell area | 1.4% | detailed-route stage of run 21 (the stage report) |
+| layers | signals M1 to M7, M8 and M9 supply only | no signal wire on M8 or M9; sign-off's routing check passes | run 21 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained and exceptions pass on the routed database | sign-off of run 21 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on the routed database before the ECO: 23 checks pass; slack, electrical and goals open; rtl fails only on its stale pending row (now removed), record on run 07's recorded figures | run 21 (`-D final=6_2_final`) |
 
 ## Layout of the repository
 
@@ -110,9 +110,10 @@ Closed:
   unit bench, the engine running the SVD program bit-exactly in the unit and
   top-level benches, coverage 98.0% of lines and 97.7% of branches, mutants
   passing their bars;
-- the cause of the rtl check's unproved registers (synthesis merged duplicate
-  registers and moved a table's address register into its ROM), fixed in the
-  RTL; the check passed on synthesized and placed netlists with the fix;
+- the rtl check: the cause of its unproved registers (synthesis merged
+  duplicate registers and moved a table's address register into its ROM) was
+  fixed in the RTL, and the check passes on run 21's routed netlist of the
+  frozen RTL;
 - the RTL freeze at commit 0501c66, with the placement gate met at -46.9 ps
   (run 20) and the outline fixed in the floorplan stage;
 - the flow from synthesis to the ECO round, which ran to its end on run 07's
@@ -129,12 +130,12 @@ Open, each with its figure:
   program by about 150 steps is the known way on (design review).
 - The block has 111,642 cells at the synthesis of 0501c66 against about 50,000;
   the chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Setup at SS after extraction: -108.7 ps after the ECO round on the first
-  engine (run 11). The estimate and repair fixes of run 10 are in the flow but
-  have not yet run through routing.
-- Slew: 216 pins over the limit at SS, worst 439 ps (run 07); the ECO's repair
-  on the extraction took them to 14 in a trial (run 10).
-- The rtl check has not yet been judged on a routed netlist of the fixed RTL.
+- Setup at SS after extraction: -51.6 ps on 68 endpoints (TNS -0.754 ns),
+  hold at FF -0.25 ps, on run 21's routed database before the ECO. The worst
+  class is the sequencer's register-address copy into the lane operands,
+  which every estimate before the route judged 54 to 94 ps too kindly (run
+  21's path table).
+- Slew: 30 pins over the limit at SS, worst 520 ps (run 21, before the ECO).
 - Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
   control clock gate, which the lane's unit bench catches, a Z update of the
   chase at a rotation index that never occurs, a register-file word's write
@@ -143,11 +144,10 @@ Open, each with its figure:
 - The placement gate is met by 5.1 ps (run 20), less than the spread
   between one global route and another (runs 18, 19); the second engine's
   routed result is still to show how well the gate predicts it.
-- The second engine's frozen RTL has reached global route (run 21): setup
-  -39.2 ps (TNS -2.49 ns) on the global-route estimate with the built tree,
-  hold +5.7 ps, overflow 0, clock spread 81.2 ps. Its detailed route was
-  down to 2 violations and still iterating when the session ended; the
-  extraction and sign-off are still to come.
+- The ECO stage on run 21's routed database: its repairs stopped on the
+  global router's incremental update (GRT-0703, four times) and then on a
+  wire left without its pins (DRT-0206); the stage now routes afresh after
+  the repairs and routes every net whose pins changed (run 21).
 - The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
   ports (Integration notes).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
