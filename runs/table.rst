@@ -184,13 +184,13 @@ of each run gives its cause and its outcome.
      - 14,882
 
    * - :doc:`21_frozen_route`
-     - global route; detailed route at 2 violations, still iterating
+     - routed and extracted (``6_2_final``), signed off with ``-D final=6_2_final``; ECO in progress
      - 125,884
-     - -39.2 (global-route estimate, propagated clock)
-     - -2,485
-     - +5.7
+     - -51.6 (extracted; -39.2 at global route)
+     - -754
+     - -0.3
      - 0
-     - not yet
+     - 1 router violation; sign-off drc passes
      - 15,232
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
