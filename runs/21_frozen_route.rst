@@ -457,3 +457,18 @@ The stage now repairs without the router's incremental mode, routes every
 net afresh after the repairs for the guides of the nets whose wires go, and
 keeps every other net's wires. The net of the detailed route's one
 violation is routed again too.
+
+That fifth attempt repaired to -29.3 ps on its own estimate (8 buffers
+removed, 22 inserted, 217 cells resized, 204 of them by Vt, 25 pin swaps;
+hold to its 10 ps margin with 2 hold buffers), and its detailed route
+stopped after its 3rd iteration (1,231 violations) with::
+
+   [ERROR DRT-0206] checkConnectivity error.
+
+on ``u_engine/u_scalar_file/_09456_``, a net none of whose cells had
+changed but whose pins had: the repair had removed a buffer and moved its
+loads onto it, so its wire no longer reached them. The stage now also
+routes again every net whose pins differ from the routed database's (43
+nets in the sixth attempt). The sixth attempt's detailed route went
+12,607, 1,943, 1,255, … 104, 41, 41, 26 violations over its first
+iterations (about 1 h 15 min to there, peak 44.6 GB).
