@@ -393,6 +393,20 @@ What the table shows:
   too kindly, by 94 ps on this path; the lanes' round stage, by contrast,
   was judged too harshly.
 
+Routed picture by unit
+----------------------
+
+.. image:: units.png
+
+``make picture-units ROUTED_ODB=build/cbf/6_2_final.odb``: register file
+green, lanes yellow, reciprocal square root cyan, CORDIC magenta, sequencer
+with the scalar file, ALUs and context memories red, capture and normalizer
+dark green, output and packer dark magenta. The lanes lie along the south
+edge, the register file on the west side, and the scalar file and sequencer
+fill the middle and the north: the lanes' buses run to both across the core,
+and the register file's read mux sits between the sequencer's address copies
+and the lanes' operand registers.
+
 Sign-off of the routed database
 -------------------------------
 
