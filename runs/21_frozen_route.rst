@@ -402,10 +402,9 @@ Routed picture by unit
 green, lanes yellow, reciprocal square root cyan, CORDIC magenta, sequencer
 with the scalar file, ALUs and context memories red, capture and normalizer
 dark green, output and packer dark magenta. The lanes lie along the south
-edge, the register file on the west side, and the scalar file and sequencer
-fill the middle and the north: the lanes' buses run to both across the core,
-and the register file's read mux sits between the sequencer's address copies
-and the lanes' operand registers.
+and south-east edge, the register file on the west side, and the scalar
+file and sequencer fill the middle and the north, so the lanes' buses to
+the register file and the scalar file run across the core.
 
 Sign-off of the routed database
 -------------------------------
