@@ -2,14 +2,32 @@ Integration notes
 =================
 
 Nellore-CBF is one hardened block, placed and routed flat in ASAP7 on an
-outline of 207.36 x 138.24 um, with one clock, one synchronous reset and its
-supply on M8 and M9. The chip takes it as the views below and these notes. The
-port behaviour is given in Interface. Figures are from run 07, the routed
-database before the ECO (``6_2_final``), and the release run will replace
-them. Run 07 does not sign off (setup at SS is -113.9 ps), so the views are
-for integration trials only. Run 07 also carries the first engine, whose ROM
-held an exercise program. The ports, the supply grid, reset and scan carry over
-to the second engine, while its outline, timing and power will differ.
+outline of 232.47 x 154.98 um (the frozen RTL's), with one clock, one
+synchronous reset and its supply on M8 and M9. The chip takes it as the views
+below and these notes. The port behaviour is given in Interface. The figures
+in the sections below are still those of run 07, the first engine on an
+outline of 207.36 x 138.24 um, except where a section names run 21; the
+release run will replace them. Neither run signs off, so the views are for
+integration trials only. The ports, the supply grid, reset and scan carry
+over; outline, timing and power differ.
+
+Run 21's views
+--------------
+
+``make views VIEW_SOURCE=6_2_final`` built every view of run 21's routed
+database before the ECO (the frozen RTL; setup at SS -51.6 ps, so not for
+sign-off), and ``make check-views`` read them back:
+
+- the abstract and the GDS pass the layout check, and both modes' SDC,
+  netlist and SPEF pass in OpenSTA: the functional mode gives setup -51.6 ps
+  at SS and hold -0.3 ps at FF, as the layout does;
+- clock insertion in the timing models: 201.0 / 292.5 ps at SS and
+  129.7 / 197.1 ps at FF (min / max, rising);
+- the timing-model check fails: without on-chip variation the models agree
+  with the flat netlist to within 11.0 ps everywhere but at ``scan_out[0]``,
+  whose hold slack through the FF model is 115.6 ps against 99.5 ps in
+  the netlist, 16.1 ps apart where the check allows 15. With variation the
+  models are up to 38.2 ps optimistic (``rst_n`` input setup at SS).
 
 Hand-off views
 --------------
