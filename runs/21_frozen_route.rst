@@ -485,3 +485,29 @@ routes again every net whose pins differ from the routed database's (43
 nets in the sixth attempt). The sixth attempt's detailed route went
 12,607, 1,943, 1,255, … 104, 41, 41, 26 violations over its first
 iterations (about 1 h 15 min to there, peak 44.6 GB).
+
+The sixth attempt was stopped by hand at 23:19 after its 10th iteration
+(26 violations for three iterations, about 5 minutes each), so that the
+machine was free for CI. No ECO database was written.
+
+Cause of the slow ECO route: the fresh global route after the repairs gives
+every net new guides, which the old wires do not follow, so the router's
+first pass found 12,607 violations where only the 40 or so changed nets
+needed routing. What to try next: route only the changed nets
+(``set_nets_to_route``) so that every other net keeps its guides, and cap
+the ECO route's iterations as the detailed-route stage's are.
+
+Views of the routed database
+----------------------------
+
+``make views VIEW_SOURCE=6_2_final`` and ``make check-views
+VIEWS_REPORT=build/cbf/reports/6_2_final.txt``:
+
+- views_layout, views_func (setup -51.6 ps at SS, hold -0.3 ps at FF, as
+  the layout) and views_shift pass;
+- views_model fails: ``scan_out[0]`` output hold, 115.6 ps through the FF
+  model against 99.5 ps in the netlist without variation, 16.1 ps apart
+  (tolerance 15). Other ports agree within 11.0 ps without variation; with
+  it the models are up to 38.2 ps optimistic (``rst_n`` input setup).
+- The view session at FF reports hold -7.8 ps on its own timer where
+  sign-off reads -0.25 ps at FF; the cause has not been read.

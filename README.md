@@ -153,7 +153,9 @@ Open, each with its figure:
   global router's incremental update (GRT-0703, four times) and then on a
   wire left without its pins (DRT-0206); the stage now routes afresh after
   the repairs and routes every net whose pins changed (run 21).
-- The Liberty views leave OCV out and are 13.8 to 48.1 ps optimistic at the
-  ports (Integration notes).
+- The Liberty views leave OCV out; on run 21's routed database they are up
+  to 38.2 ps optimistic at the ports, and `check-views` fails because the FF
+  model's hold slack at `scan_out[0]` is 16.1 ps above the netlist's
+  (tolerance 15 ps) (Integration notes, run 21).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
