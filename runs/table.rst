@@ -184,7 +184,7 @@ of each run gives its cause and its outcome.
      - 14,882
 
    * - :doc:`21_frozen_route`
-     - routed and extracted (``6_2_final``), signed off with ``-D final=6_2_final``; ECO in progress
+     - routed and extracted (``6_2_final``), signed off with ``-D final=6_2_final``; ECO route stopped at 26 violations
      - 125,884
      - -51.6 (extracted; -39.2 at global route)
      - -754
