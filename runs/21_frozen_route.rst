@@ -490,12 +490,17 @@ The sixth attempt was stopped by hand at 23:19 after its 10th iteration
 (26 violations for three iterations, about 5 minutes each), so that the
 machine was free for CI. No ECO database was written.
 
-Cause of the slow ECO route: the fresh global route after the repairs gives
-every net new guides, which the old wires do not follow, so the router's
-first pass found 12,607 violations where only the 40 or so changed nets
-needed routing. What to try next: route only the changed nets
-(``set_nets_to_route``) so that every other net keeps its guides, and cap
-the ECO route's iterations as the detailed-route stage's are.
+Why the ECO route is slow is not yet known. The first guess was the
+fresh global route after the repairs, which gives every net new guides
+that the old wires do not follow. A seventh attempt tested it, from a
+checkout with two changes to the stage that are not committed: the global
+router routed only the changed nets (``grt::add_net_to_route`` for each,
+every other net keeping its guides), and the route was capped at 30
+iterations. Its first passes read 12,381 and then 1,947 violations, against
+12,607 and 1,943. So the guides are not the cause. The violations come from
+the detailed router's first pass over a routed database whose wires
+are kept. Which rules they break has not yet been read: the router writes
+its report only at its end.
 
 Views of the routed database
 ----------------------------
