@@ -7,12 +7,15 @@ set eco 7_1_eco
 set source_drc 5_2_route_drc.rpt
 # ECO_MOVES=vt: the setup repair only swaps Vt, and nothing else changes, so
 # every wire stays and the repair is timed on the extraction itself.
+# ECO_MOVES=skew: useful skew at the capturing registers of the failing
+# endpoints (capture_skew.tcl), slew by driver sizing, Vt swaps, and hold
+# with a small margin; no buffer on a data path.
 set moves all
 if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne ""} {
     set moves $::env(ECO_MOVES)
 }
-if {$moves ni {all vt}} {
-    error "ECO_MOVES: $moves is neither all nor vt"
+if {$moves ni {all vt skew}} {
+    error "ECO_MOVES: $moves is none of all, vt and skew"
 }
 if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne ""} {
     set eco_source $::env(ECO_SOURCE)
@@ -167,7 +170,8 @@ set late_parents [dict create]
 set late_registers 0
 foreach entry $latencies {
     lassign $entry latency pin
-    if {$latency - $mean <= 40.0} {
+    if {$latency - $mean <= 40.0 || $moves eq "skew"} {
+        # the skew round clocks registers late on purpose
         continue
     }
     incr late_registers
@@ -219,6 +223,21 @@ if {$moves eq "all"} {
     repair_timing -hold -hold_margin 10 -verbose
 
     legalize_changed $masters
+} elseif {$moves eq "skew"} {
+    remove_fillers
+    source flow/scripts/capture_skew.tcl
+    # 8 ps aimed at, for the new and rerouted clock nets and the leaves that
+    # the registers leave
+    capture_skew 8.0
+    # 10 ps below the limit, for the nets that are routed again
+    set_max_transition 310 [current_design]
+    set slew_resized [size_for_slew]
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -verbose
+    repair_timing -hold -hold_margin 4 -verbose
+    legalize_changed $masters
+    puts [format "eco skew: setup %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF, extraction and estimates" \
+        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast]]
 } else {
     # Vt swaps only: every net keeps its wires and its extraction, so the
     # slack that the repair reports is the layout's. Hold is not repaired,
@@ -274,7 +293,7 @@ puts "eco route: $changed_pins nets with changed pins routed again"
 
 # nets that the detailed route's report names, routed again too
 set drc_nets 0
-if {$moves eq "all" && [file exists $build/reports/$source_drc]} {
+if {$moves ne "vt" && [file exists $build/reports/$source_drc]} {
     set drc [open $build/reports/$source_drc]
     while {[gets $drc line] >= 0} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -324,6 +343,9 @@ set out [open $build/reports/${eco}_repair.txt w]
 puts $out [list \
     slack_before [format "setup %.1f ps, hold %.1f ps" $before_setup $before_hold] \
     clock_buffers_resized $clock_resized \
+    capture_skew_groups [expr {[info exists ::capture_skew_groups] ? [llength $::capture_skew_groups] : 0}] \
+    capture_skew_buffers [expr {[info exists ::capture_skew_groups] ? [tcl::mathop::+ 0 {*}[lmap g $::capture_skew_groups {lindex $g 2}]] : 0}] \
+    slew_drivers_resized [expr {[info exists slew_resized] ? $slew_resized : 0}] \
     cells_added $added \
     vt_swapped_in_place $vt_swapped \
     nets_routed_again [dict size $touched]]
