@@ -173,14 +173,6 @@ proc slew_next_master {master} {
     }
     return ""
 }
-proc net_driver_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "slew sizing: [$inst getName] has no output"
-}
 proc size_for_slew {{rounds 6}} {
     set resized [dict create]
     set stuck [dict create]
@@ -190,14 +182,15 @@ proc size_for_slew {{rounds 6}} {
             set net [get_nets -of_objects [get_pins $name]]
             foreach driver [get_pins -of_objects $net -filter "direction == output"] {
                 set inst [[sta::sta_to_db_pin $driver] getInst]
-                dict set drivers [$inst getName] $inst
+                dict set drivers [$inst getName] [list $inst $net]
             }
         }
         if {![dict size $drivers]} {
             break
         }
         set stepped 0
-        dict for {name inst} $drivers {
+        dict for {name driver} $drivers {
+            lassign $driver inst net
             if {[dict exists $stuck $name]} {
                 continue
             }
@@ -209,7 +202,6 @@ proc size_for_slew {{rounds 6}} {
             }
             # a driver whose loads gain nothing from the larger size is
             # held back by its wire, not its drive: it keeps its size
-            set net [get_nets -of_objects [sta::db_to_sta_pin [net_driver_iterm $inst]]]
             set before [slew_worst_load $net]
             set old [$inst getMaster]
             $inst swapMaster $master
