@@ -231,7 +231,7 @@ if {$moves eq "all"} {
     capture_skew 8.0
     # 10 ps below the limit, for the nets that are routed again
     set_max_transition 310 [current_design]
-    set slew_resized [size_for_slew]
+    set slew_resized [size_for_slew 310.0 320.0]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -verbose
     repair_timing -hold -hold_margin 4 -verbose
     legalize_changed $masters

@@ -42,6 +42,9 @@ proc capture_skew_in_slack {data_pins} {
     return 1e9
 }
 
+# a stage's masters, slowest first
+set ::capture_skew_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
+
 # margin: the input slack aimed at, and the output slack kept, in ps
 proc capture_skew {margin {max_stages 4}} {
     set delay_cell BUFx2_ASAP7_75t_R
@@ -106,8 +109,30 @@ proc capture_skew {margin {max_stages 4}} {
             # the new net is a clock net, as the tree's are, for the router
             [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
             set loads [get_pins [get_full_name $buffer]/A]
+            # The stage's size and Vt: the fastest one that still brings
+            # the inputs 10 ps past the margin keeps the most for the output
+            # paths and for hold; failing that, the one that leaves the
+            # input and output slack best balanced.
+            set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+            set best ""
+            foreach cell $::capture_skew_cells {
+                $inst swapMaster [[ord::get_db] findMaster $cell]
+                set in [capture_skew_in_slack $data_pins]
+                set out [capture_skew_out_slack $clock_pins]
+                if {$in >= $margin + 10.0} {
+                    if {$best eq "" || [lindex $best 0] ne "target" || $out > [lindex $best 3]} {
+                        set best [list target $cell $in $out]
+                    }
+                } elseif {$best eq "" || ([lindex $best 0] ne "target"
+                          && min($in, $out) > min([lindex $best 2], [lindex $best 3]))} {
+                    set best [list balance $cell $in $out]
+                }
+            }
+            lassign $best how cell in out
+            $inst swapMaster [[ord::get_db] findMaster $cell]
             set in [capture_skew_in_slack $data_pins]
             set out [capture_skew_out_slack $clock_pins]
+            puts [format "capture skew:   stage %d %s (%s): input %.1f ps, output %.1f ps" $stages $cell $how $in $out]
             set step [expr {($in - $before_in) / $stages}]
             if {$in >= $margin || $out - $step < $margin} {
                 break
@@ -173,7 +198,9 @@ proc slew_next_master {master} {
     }
     return ""
 }
-proc size_for_slew {{rounds 6}} {
+proc size_for_slew {target limit {rounds 3}} {
+    set ::slew_target $target
+    set ::slew_limit $limit
     set resized [dict create]
     set stuck [dict create]
     for {set round 0} {$round < $rounds} {incr round} {
@@ -195,22 +222,44 @@ proc size_for_slew {{rounds 6}} {
                 continue
             }
             set next [slew_next_master [[$inst getMaster] getName]]
-            set master [expr {$next eq "" ? "NULL" : [[ord::get_db] findMaster $next]}]
-            if {$master eq "NULL"} {
+            if {$next eq ""} {
                 puts "slew sizing: $name ([[$inst getMaster] getName]) has no larger size"
+                dict set stuck $name 1
                 continue
             }
-            # a driver whose loads gain nothing from the larger size is
-            # held back by its wire, not its drive: it keeps its size
-            set before [slew_worst_load $net]
+            # Up the ladder to the first size whose loads are under the
+            # limit; a driver that no size brings under it is held back by
+            # its wire, not its drive, and takes its best size only if that
+            # gains at least a tenth or meets the limit.
             set old [$inst getMaster]
+            set before [slew_worst_load $net]
+            set best [list $old $before]
+            set met 0
+            while {$next ne ""} {
+                set master [[ord::get_db] findMaster $next]
+                if {$master eq "NULL"} {
+                    break
+                }
+                $inst swapMaster $master
+                set after [slew_worst_load $net]
+                if {$after < [lindex $best 1]} {
+                    set best [list $master $after]
+                }
+                if {$after <= $::slew_target} {
+                    set met 1
+                    break
+                }
+                set next [slew_next_master $next]
+            }
+            lassign $best master after
+            if {!$met && $after > $::slew_limit && $after > 0.9 * $before} {
+                set master $old
+            }
             $inst swapMaster $master
-            set after [slew_worst_load $net]
-            if {$after > 0.97 * $before} {
-                $inst swapMaster $old
-                dict set stuck $name 1
-                puts [format "slew sizing: %s %s -> %s gains nothing (%.1f -> %.1f ps), kept" \
-                    $name [$old getName] [$master getName] $before $after]
+            dict set stuck $name 1
+            if {$master eq $old} {
+                puts [format "slew sizing: %s %s: no size gains a tenth (%.1f ps at best), kept" \
+                    $name [$old getName] $after]
                 continue
             }
             if {![dict exists $resized $name]} {
