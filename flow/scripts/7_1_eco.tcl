@@ -76,6 +76,17 @@ foreach net [$block getNets] {
 # route of every net instead, run 07's database showed 5 failing endpoints
 # (-31.8 ps) and 15 slew misses where its extraction has 353 (-113.9 ps) and
 # 216 pins.
+# Slew by driver sizing is judged on the extraction itself, before any net
+# is estimated: a resized driver keeps its net's extracted wire in the timer.
+# On the placement estimate the register file's 30-load net read 326 ps at
+# every size, where its extraction reads 342 ps at its own size and under
+# 320 at BUFx12f.
+if {$moves eq "skew"} {
+    source flow/scripts/capture_skew.tcl
+    # 10 ps below the limit, for the nets that are routed again
+    set_max_transition 310 [current_design]
+    set slew_resized [size_for_slew 310.0 320.0]
+}
 est::set_parasitics_src placement
 
 # A cell swapped to another Vt keeps its footprint: the kit's flavours of a
@@ -225,15 +236,14 @@ if {$moves eq "all"} {
     legalize_changed $masters
 } elseif {$moves eq "skew"} {
     remove_fillers
-    source flow/scripts/capture_skew.tcl
     # 8 ps aimed at, for the new and rerouted clock nets and the leaves that
     # the registers leave
     capture_skew 8.0
-    # 10 ps below the limit, for the nets that are routed again
-    set_max_transition 310 [current_design]
-    set slew_resized [size_for_slew 310.0 320.0]
     repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -verbose
     repair_timing -hold -hold_margin 4 -verbose
+    # The hold buffers load the scan neighbours' outputs, which also drive
+    # functional paths: setup fell from +5 to +1.4 ps in the first attempt.
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -verbose
     legalize_changed $masters
     puts [format "eco skew: setup %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF, extraction and estimates" \
         [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

@@ -109,17 +109,17 @@ proc capture_skew {margin {max_stages 4}} {
             # the new net is a clock net, as the tree's are, for the router
             [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
             set loads [get_pins [get_full_name $buffer]/A]
-            # The stage's size and Vt: the fastest one that still brings
-            # the inputs 10 ps past the margin keeps the most for the output
-            # paths and for hold; failing that, the one that leaves the
-            # input and output slack best balanced.
+            # The stage's size and Vt: of those that leave both the inputs
+            # and the output paths 10 ps past the margin, the fastest, which
+            # keeps the most for the output paths and for hold; failing
+            # that, the one that leaves the two best balanced.
             set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
             set best ""
             foreach cell $::capture_skew_cells {
                 $inst swapMaster [[ord::get_db] findMaster $cell]
                 set in [capture_skew_in_slack $data_pins]
                 set out [capture_skew_out_slack $clock_pins]
-                if {$in >= $margin + 10.0} {
+                if {$in >= $margin + 10.0 && $out >= $margin + 10.0} {
                     if {$best eq "" || [lindex $best 0] ne "target" || $out > [lindex $best 3]} {
                         set best [list target $cell $in $out]
                     }
