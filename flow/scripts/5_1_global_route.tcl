@@ -42,7 +42,12 @@ estimate_parasitics -global_routing
 # legalization after each is routed incrementally. The slew margin covers the
 # far pins of the long buffered nets, whose slew the extraction reads up to 1.5
 # times the estimate.
-repair_design -slew_margin 20
+# Margin raised from 20 to 35 %: with 20, run 21's extraction read 30 pins
+# over the 320 ps limit, up to 520 ps at the 15 loads of an INVx1, on nets
+# that this repair had judged under 256 ps; a driver resized after the route
+# cannot help, since its net routed again among the finished wires reads
+# worse still (669 ps on a 17-load net in run 23's first attempt).
+repair_design -slew_margin 35
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -54,6 +59,17 @@ global_route -end_incremental
 # fifth; the ECO stage takes the rest on the extraction.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffering -verbose
+
+# Useful skew at the capturing registers of the endpoints still below the
+# margin (capture_skew.tcl): on run 21's extraction every failing endpoint's
+# register had room on its output paths. It is done here, before the
+# detailed route, since after it the leaves that the registers leave and
+# any long net are routed again among the finished wires, and read far
+# worse (run 23's first attempt: a clock leaf at 111 ps of slew, hold -29.8
+# ps). The margin of 20 ps covers what the route took from these classes
+# after this stage in run 21 (-39.2 ps here, -51.6 ps extracted).
+source flow/scripts/capture_skew.tcl
+capture_skew 20.0
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
@@ -74,6 +90,9 @@ if {$antennas} {
     set antennas [check_antennas -report_file $build/reports/5_1_antennas.txt]
 }
 
-set figures [list buffer_chains "$chains ($chain_buffers buffers)" routing_usage "$usage %" overflow $overflow antenna_violations $antennas]
+set skew_stages [tcl::mathop::+ 0 {*}[lmap group $::capture_skew_groups {lindex $group 2}]]
+set figures [list buffer_chains "$chains ($chain_buffers buffers)" \
+    capture_skew "[llength $::capture_skew_groups] leaves, $skew_stages buffers" \
+    routing_usage "$usage %" overflow $overflow antenna_violations $antennas]
 lappend figures {*}[clock_report]
 save_stage 5_1_global_route $figures

@@ -67,6 +67,13 @@ proc capture_skew {margin {max_stages 4}} {
             incr skipped
             continue
         }
+        # registers on the ports' paths keep their clock: sign-off holds
+        # them to the mean clock arrival
+        if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $pin -group_path_count 1]]
+            || [llength [find_timing_paths -from $clock_pin -to [all_outputs] -group_path_count 1]]} {
+            incr skipped
+            continue
+        }
         set room [capture_skew_out_slack $clock_pin]
         # one stage adds up to some 30 ps
         if {$room < $margin + 30.0} {
