@@ -29,11 +29,11 @@ $(FLOW_BUILD)/6_2_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/scripts/6_2_final.t
 	$(call flow_stage,6_2_final)
 
 # One ECO round on the routed database in its own extraction. A database
-# that meets setup and hold passes through unchanged. The round clocks the
-# failing endpoints' registers later where their output paths allow, sizes
-# slow drivers and repairs hold (ECO_MOVES=skew, run 23); ECO_MOVES=all
-# repairs with buffers as well, which run 22 showed to be undone by the
-# route.
+# that meets setup and hold passes through unchanged. The round swaps Vt
+# only (ECO_MOVES=vt), which changes no wire: a net routed again among the
+# finished wires reads worse than before, whether a new buffer's (run 22,
+# ECO_MOVES=all) or a clock leaf's and a resized driver's (run 23,
+# ECO_MOVES=skew).
 eco: $(FLOW_BUILD)/7_1_eco.odb
 
 # The repairs and the detailed route run in two sessions, since the router's
@@ -48,7 +48,7 @@ define eco_round
 endef
 
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/6_2_final.odb flow/scripts/7_1_eco.tcl flow/scripts/7_1_eco_route.tcl $(BACKEND_SHELL_SCRIPTS)
-	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,skew)
+	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,vt)
 
 $(FLOW_BUILD)/7_2_final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)

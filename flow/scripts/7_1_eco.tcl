@@ -259,7 +259,9 @@ if {$moves eq "all"} {
     # cells' nets are routed again globally at its end; their wires stay.
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -verbose
-    global_route -end_incremental
+    # The update routes nothing new, since no wire changes; on run 22's
+    # final database it stopped on the block's congestion (GRT-0116).
+    global_route -end_incremental -allow_congestion
     puts [format "eco vt: setup %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF on the extraction" \
         [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
         [sta::worst_slack -min -corner fast]]
