@@ -203,6 +203,16 @@ of each run gives its cause and its outcome.
      - 1 router violation; sign-off drc passes
      - 15,248
 
+   * - :doc:`23_eco_skew`
+     - ECO round with useful skew on run 21's routed database (``7_1_eco``, ``7_2_final``); failed, worse than its source
+     - 126,008
+     - -75.6 (extracted, final stage)
+     - -256
+     - -29.8
+     - 0 (run 21's global route)
+     - 1 router violation
+     - 15,241
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give
