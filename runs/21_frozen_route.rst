@@ -96,7 +96,7 @@ The 20 worst endpoints of a fresh global route of the global-route stage's
 database (``flow/scripts/path_table.tcl``, mode ``global_route``; it reads
 -39.0 ps where the stage's own route read -39.2 ps), with their slack on the
 clock-tree stage's database and placement estimate (mode ``placement``).
-Slack in ps at SS; the placed and routed columns are still to be added.
+Slack in ps at SS; the placed and routed columns are in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +144,299 @@ file the clock-tree estimate already saw them; lane 0's paths into the
 register file and the address copy into the operand gained 35 to 84 ps of
 delay from the placement estimate to the global route; which of their nets
 take that delay has not yet been read.
+
+Path table from placement to extraction
+---------------------------------------
+
+Added after run 23 with ``flow/scripts/path_table.tcl`` in four modes, one
+database each: ``placed`` on run 20's detailed placement (ideal clock, the
+flow's placement estimate), ``placement`` on this run's clock-tree database,
+``global_route`` on its global-route database (a fresh global route with
+the stage's layer adjustments) and ``extracted`` on its final database with
+its SPEF. Each column carries the repairs of its stage, so a path's column
+to column change is the estimate's and the repairs' together.
+
+.. list-table:: The 20 worst endpoints of the extraction (slack in ps at SS)
+   :header-rows: 1
+
+   * - start, end
+     - placed
+     - clock tree
+     - global route
+     - extracted
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[5]``
+     - 30.4
+     - 8.8
+     - -20.1
+     - -51.6
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[28]``
+     - 43.7
+     - 23.5
+     - 16.9
+     - -48.4
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[22]``
+     - 58.3
+     - 30.1
+     - 35.0
+     - -44.1
+
+   * - ``u_capture/phase``, ``u_sequencer/microword[106]``
+     - 67.0
+     - 36.5
+     - 23.0
+     - -34.8
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[7]``
+     - 54.0
+     - 31.3
+     - -10.4
+     - -30.1
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[4]``
+     - 53.0
+     - 31.7
+     - 40.4
+     - -29.0
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[18]``
+     - 22.6
+     - -13.5
+     - -3.5
+     - -28.5
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[11]``
+     - 45.1
+     - 25.5
+     - 11.5
+     - -27.4
+
+   * - ``u_sequencer/owner``, ``g_lane[0].u_lane/operand_a_q[16]``
+     - 19.1
+     - -7.8
+     - 51.0
+     - -26.9
+
+   * - ``u_sequencer/owner``, ``g_lane[0].u_lane/operand_a_q[0]``
+     - 16.3
+     - -10.3
+     - 73.7
+     - -25.5
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[2]``, ``g_lane[0].u_lane/operand_a_q[18]``
+     - 91.4
+     - 65.3
+     - 29.1
+     - -22.9
+
+   * - ``u_sequencer/g_register_address[0].u_copy/q[3]``, ``g_lane[0].u_lane/operand_a_q[10]``
+     - 88.4
+     - 65.8
+     - 14.1
+     - -22.8
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[10]``
+     - 56.2
+     - 29.8
+     - 39.4
+     - -21.5
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[14]``
+     - 55.4
+     - 29.0
+     - -12.8
+     - -19.6
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[234]``
+     - -22.6
+     - -42.2
+     - -37.3
+     - -17.0
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[234]``
+     - -21.8
+     - -41.5
+     - -36.5
+     - -16.7
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[424]``
+     - -11.6
+     - -27.2
+     - -28.5
+     - -16.7
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[1]``
+     - 78.9
+     - 53.7
+     - -30.7
+     - -15.0
+
+   * - ``u_sequencer/owner``, ``g_lane[1].u_lane/operand_a_q[21]``
+     - 29.8
+     - 2.0
+     - 56.2
+     - -13.8
+
+   * - ``u_capture/phase``, ``u_sequencer/microword[61]``
+     - 85.2
+     - 56.8
+     - -4.4
+     - -12.9
+
+
+.. list-table:: The 20 worst endpoints of the global-route stage (slack in ps at SS)
+   :header-rows: 1
+
+   * - start, end
+     - placed
+     - clock tree
+     - global route
+     - extracted
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[476]``
+     - -32.8
+     - -41.4
+     - -39.0
+     - -8.4
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[248]``
+     - -13.0
+     - -36.9
+     - -37.4
+     - -5.2
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[234]``
+     - -22.6
+     - -42.2
+     - -37.3
+     - -17.0
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[176]``
+     - -13.0
+     - -37.1
+     - -36.8
+     - 0.5
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[234]``
+     - -21.8
+     - -41.5
+     - -36.5
+     - -16.7
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[170]``
+     - -19.1
+     - -38.8
+     - -35.7
+     - -10.6
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[176]``
+     - -11.9
+     - -36.2
+     - -34.7
+     - 0.7
+
+   * - ``g_lane[0].u_lane/g_round_single[1].u_context_copy/q``, ``u_regfile/g_bank[1].words[494]``
+     - 11.0
+     - 4.4
+     - -33.9
+     - 36.4
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[48]``
+     - -9.0
+     - -34.5
+     - -32.5
+     - 3.0
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[48]``
+     - -9.2
+     - -34.8
+     - -31.9
+     - 2.9
+
+   * - ``g_lane[0].u_lane/g_round_single[1].u_context_copy/q``, ``u_regfile/g_bank[1].words[590]``
+     - 10.6
+     - 4.0
+     - -31.8
+     - 36.1
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[476]``
+     - -26.1
+     - -33.5
+     - -31.6
+     - -0.8
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[170]``
+     - -16.0
+     - -35.7
+     - -31.6
+     - -7.2
+
+   * - ``g_lane[0].u_lane/g_round_single[1].u_context_copy/q``, ``u_regfile/g_bank[1].words[718]``
+     - 16.0
+     - 7.4
+     - -31.5
+     - 40.9
+
+   * - ``g_lane[0].u_lane/g_round_single[1].u_context_copy/q``, ``u_regfile/g_bank[1].words[654]``
+     - 9.9
+     - 4.4
+     - -30.8
+     - 36.5
+
+   * - ``u_sequencer/g_register_address[3].u_copy/q[0]``, ``g_lane[1].u_lane/operand_b_q[1]``
+     - 78.9
+     - 53.7
+     - -30.7
+     - -15.0
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[186]``
+     - -21.4
+     - -40.3
+     - -30.4
+     - -6.8
+
+   * - ``g_lane[0].u_lane/g_round_single[1].u_context_copy/q``, ``u_regfile/g_bank[1].words[622]``
+     - 20.1
+     - 11.3
+     - -30.2
+     - 43.1
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[1].words[187]``
+     - -34.4
+     - -43.2
+     - -29.4
+     - -1.1
+
+   * - ``g_lane[1].u_lane/g_round_single[1].u_context_copy/q``, ``u_scalar_file/g_context[0].words[424]``
+     - -11.6
+     - -27.2
+     - -28.5
+     - -16.7
+
+
+The two classes move in opposite directions. Into the scalar file, from
+lane 1's rounding context copy, the estimates before the route are 25 to 40
+ps too harsh. Into the lanes' operand registers, from the sequencer's
+register-address copies and its owner bit, the global-route estimate is 30
+to 78 ps too kind, and the placement estimate 50 to 110 ps. The extraction's
+worst 14 endpoints are all of that class, and the global-route stage saw
+only two of them below zero.
+
+One of them, owner into lane 0's ``operand_a_q[16]``, read in two sessions
+(``extracted`` against ``global_route``): the clock arrives about 32 ps
+earlier at both registers on the extraction, which cancels out. The data
+path takes 79 ps more: 990.4 ps against 911.0. The gain is in the long nets
+of the chase's select tree, each 10 to 28 fF with the same capacitance on
+both: the stages behind ``u_chase/place30403`` (75.8 against 56.6 ps),
+``place30401`` (74.9 against 59.6 ps), ``place34931`` (58.0 against 34.2 ps
+at the AOI21 behind it) and ``place28769`` (69.3 against 40.4 ps at the
+OR2 behind it). With equal capacitance, the extra delay is resistance: the
+routed wires' layers and vias, which the global-route estimate does not
+carry. Fixing that estimate, or holding these nets to the upper layers, is
+still to be done; the global-route stage's useful skew (run 24) aims at 20
+ps, which does not cover this class's 30 to 78 ps.
 
 Detailed route
 --------------
