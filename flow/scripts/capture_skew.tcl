@@ -24,12 +24,19 @@
 set ::capture_skew_groups {}
 
 proc capture_skew_out_slack {clock_pins} {
-    set worst 1e9
+    # one search over the group: the worst path that its registers launch
+    set paths [find_timing_paths -from $clock_pins -path_delay max -corner slow -group_path_count 1]
+    if {[llength $paths]} {
+        return [get_property [lindex $paths 0] slack]
+    }
+    return 1e9
+}
+
+# the worst slew at the group's clock pins, over the corners (SS gives it)
+proc capture_skew_clock_slew {clock_pins} {
+    set worst 0.0
     foreach pin $clock_pins {
-        set paths [find_timing_paths -from $pin -path_delay max -corner slow -group_path_count 1]
-        if {[llength $paths]} {
-            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
 }
@@ -43,7 +50,9 @@ proc capture_skew_in_slack {data_pins} {
 }
 
 # a stage's masters, slowest first
-set ::capture_skew_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
+set ::capture_skew_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL}
+# the clock-pin slew that a stage may give at SS; sign-off allows 60 ps at TT
+set ::capture_skew_max_slew 60.0
 
 # margin: the input slack aimed at, and the output slack kept, in ps
 proc capture_skew {margin {max_stages 4}} {
@@ -54,6 +63,27 @@ proc capture_skew {margin {max_stages 4}} {
                       -endpoint_path_count 1 -slack_max $margin] {
         lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
+    # Registers on the ports' paths keep their clock: sign-off holds them to
+    # the mean clock arrival. Found once: a search for each endpoint took
+    # most of an hour at 1,683 endpoints.
+    set port_registers [dict create]
+    # The scan enable, which reaches every register, is not such a path.
+    set inputs [get_ports -quiet {in_* rst_n scan_in*}]
+    set pins {}
+    foreach path [find_timing_paths -from $inputs -path_delay max -corner slow \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow \
+                      -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        lappend pins [get_property $path startpoint]
+    }
+    foreach pin $pins {
+        if {![catch {get_full_name [get_cells -of_objects $pin]} name]} {
+            dict set port_registers $name 1
+        }
+    }
+    puts "capture skew: [dict size $port_registers] registers on port paths keep their clock"
     set groups [dict create]
     set skipped 0
     foreach end $ends {
@@ -67,10 +97,7 @@ proc capture_skew {margin {max_stages 4}} {
             incr skipped
             continue
         }
-        # registers on the ports' paths keep their clock: sign-off holds
-        # them to the mean clock arrival
-        if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $pin -group_path_count 1]]
-            || [llength [find_timing_paths -from $clock_pin -to [all_outputs] -group_path_count 1]]} {
+        if {[dict exists $port_registers [get_full_name $cell]]} {
             incr skipped
             continue
         }
@@ -126,6 +153,10 @@ proc capture_skew {margin {max_stages 4}} {
                 $inst swapMaster [[ord::get_db] findMaster $cell]
                 set in [capture_skew_in_slack $data_pins]
                 set out [capture_skew_out_slack $clock_pins]
+                if {[capture_skew_clock_slew $clock_pins] > $::capture_skew_max_slew
+                    && $cell ne [lindex $::capture_skew_cells end]} {
+                    continue
+                }
                 if {$in >= $margin + 10.0 && $out >= $margin + 10.0} {
                     if {$best eq "" || [lindex $best 0] ne "target" || $out > [lindex $best 3]} {
                         set best [list target $cell $in $out]
