@@ -35,7 +35,7 @@ proc capture_skew_out_slack {clock_pins} {
 # the worst slew at the group's clock pins, over the corners (SS gives it)
 proc capture_skew_clock_slew {clock_pins} {
     set worst 0.0
-    foreach pin $clock_pins {
+    foreach pin [get_pins $clock_pins] {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
