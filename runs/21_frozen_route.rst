@@ -432,9 +432,12 @@ of the chase's select tree, each 10 to 28 fF with the same capacitance on
 both: the stages behind ``u_chase/place30403`` (75.8 against 56.6 ps),
 ``place30401`` (74.9 against 59.6 ps), ``place34931`` (58.0 against 34.2 ps
 at the AOI21 behind it) and ``place28769`` (69.3 against 40.4 ps at the
-OR2 behind it). With equal capacitance, the extra delay is resistance: the
-routed wires' layers and vias, which the global-route estimate does not
-carry. Fixing that estimate, or holding these nets to the upper layers, is
+OR2 behind it). With equal capacitance, the extra delay is resistance. The
+routed DEF shows these nets hopping between layers all along their length:
+``net34931`` (3 pins) has 108 um of wire, mostly on M4 and M5, with some
+60 vias, and ``net28769`` (3 pins, 101 um on M3 to M7) some 75, read from
+the DEF's via names along each route; the global-route estimate counts
+the wire on its layers but not such via stacks. Fixing that estimate, or holding these nets to the upper layers, is
 still to be done; the global-route stage's useful skew (run 24) aims at 20
 ps, which does not cover this class's 30 to 78 ps.
 
