@@ -35,6 +35,15 @@ pins over the slew limit. Run 22 is the first ECO round to run to its end on
 it (`7_2_final`, from commit dcbedfc's stage with the fixes of 0f9bbd3):
 hold now passes, but setup is worse, -66.2 ps on 268 endpoints (4.738 ns in
 all), and 57 pins exceed the slew limit, so the block is not signed off.
+Run 23 clocked the failing endpoints' registers later in the ECO round
+(useful skew), which the extraction allowed, but the clock leaves and a
+long net that it routed again among the finished wires came out far worse
+(setup -75.6 ps, hold -29.8 ps on its final stage). The skew has moved into
+the global-route stage, before the detailed route (run 24, judged at global
+route); a routed result with it is still to come. Run 21's path table shows
+why the worst class escapes the stages before the route: the lane operands
+fed from the sequencer's register-address copies read 30 to 78 ps worse
+once extracted, through the via resistance of the chase's long select nets.
 Sign-off of run 22 passes drc, lvs, rtl, gatesim, equiv, ir and power; the
 table says which figure comes from which run, and rows still from run 07 or
 run 11 carried the first engine.
@@ -51,7 +60,7 @@ run 11 carried the first engine.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps (TNS -5.18 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates; worst family the lanes' result bus into the register file | run 20, `make placement-gate`; **met** (5.1 ps of margin); how well it predicts the routed result is not yet measured on the second engine |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | WNS -66.2 ps, 268 of 25,585 endpoints, 4.738 ns in all, after the ECO round; worst from lane 1's rounding context copy through a chain of BUFx12f into the scalar file. Before the ECO: -51.6 ps, 68 endpoints, TNS -0.754 ns (run 21) | sign-off of run 22; **open** |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | best -51.6 ps, 68 of 25,585 endpoints, TNS -0.754 ns, before the ECO (run 21); worst from the sequencer's register-address copies into lane 0's operand registers. After the ECO round -66.2 ps, 268 endpoints, 4.738 ns (run 22); after the ECO skew round -75.6 ps on the final stage's timer (run 23) | sign-off of runs 21 and 22, final stage of run 23; **open** |
 | hold at FF | 8 ps uncertainty | passes after the ECO round (+6.2 ps on the final stage's timer); -0.25 ps before it (run 21) | sign-off of run 22 |
 | slew | 320 ps | 57 pins over at SS after the ECO round, worst 919 ps at the 17 loads of a BUFx16f that the round inserted (`u_engine/u_scalar_file/wire47219`); 30 pins, worst 520 ps, before it (run 21) | sign-off of run 22; **open** |
 | routing, DRC, LVS | clean | global-route overflow 0 (run 21); 1 router violation left after the ECO route (as after run 21's route); sign-off's drc, lvs and routing pass | runs 21 and 22 |
@@ -99,8 +108,8 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make place` | synthesis through detailed placement in `build/cbf/` |
 | `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
 | `make cts`, `make route` | the clock tree; global and detailed routing |
-| `make finish` | fill, the routed database's files and extraction, the ECO round (repairs in one session, its detailed route in a second one without the timer) and the final database `7_2_final` with its GDS |
-| `make eco2` | a second ECO round on `7_2_final` and its extraction, giving `7_4_final`; not part of `make finish` |
+| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps only, which change no wire; a database that meets setup and hold passes unchanged) and the final database `7_2_final` with its GDS |
+| `make eco2` | a second Vt round on `7_2_final` and its extraction, giving `7_4_final`; not part of `make finish` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
 | `make own-checks` | the project's own checks on `build/cbf/7_2_final.odb` (`CHECKS_DB=` for another database) |
@@ -140,16 +149,22 @@ Open, each with its figure:
   program by about 150 steps is the known way on (design review).
 - The block has 111,642 cells at the synthesis of 0501c66 against about 50,000;
   the chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Setup at SS after extraction: -66.2 ps on 268 endpoints (4.738 ns in all)
-  after the ECO round (run 22), against -51.6 ps on 68 before it (run 21).
-  The round's repair timed its new buffers on the placement estimate, and
-  the routes undid the gain; a round of Vt swaps alone reached -64.1 ps on
-  the extraction and stopped on the router's congestion (GRT-0116), and
-  the worst path is already SLVT throughout. The register-address class of
-  run 21 was judged 54 to 94 ps too kindly before the route (run 21's path
-  table).
-- Slew: 57 pins over the limit at SS after the ECO round, worst 919 ps at the
-  loads of a BUFx16f that the round inserted (run 22; 30 pins before it).
+- Setup at SS after extraction: -51.6 ps on 68 endpoints (run 21) at best.
+  Four attempts on the routed database ended no better: the ECO round
+  -66.2 ps (run 22), its Vt round -64.1 ps on the extraction (stopped on
+  GRT-0116), useful skew in the ECO round -75.6 ps (run 23). The worst class,
+  the sequencer's register-address copies and owner bit into the lane
+  operands, reads 30 to 78 ps worse extracted than at global route, through
+  the resistance of the chase's long select nets (some 60 to 75 vias on
+  100 um nets; run 21's path table), so the stages before the route do not
+  see it; a resistance estimate that counts those vias, or holding the nets
+  to fewer layer changes, is still to be done. Every failing register had
+  output room for a later clock (run 23), and the global-route stage now
+  takes it (run 24), not yet routed.
+- Slew: 30 pins over the limit at SS at best (run 21, worst 520 ps), on nets
+  that the global-route stage's design repair had judged under its 20 %
+  margin; 57 after run 22's ECO round (worst 919 ps). The stage's margin is
+  now 35 % (run 24), not yet routed.
 - Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
   control clock gate, which the lane's unit bench catches, a Z update of the
   chase at a rotation index that never occurs, a register-file word's write
@@ -158,9 +173,13 @@ Open, each with its figure:
 - The placement gate is met by 5.1 ps (run 20), less than the spread
   between one global route and another (runs 18, 19); the second engine's
   routed result is still to show how well the gate predicts it.
-- The ECO stage runs to its end (run 22), but its hold repair, at a 10 ps
-  margin set for the stages before routing, adds 167 hold buffers where
-  sign-off missed hold by 0.25 ps at one endpoint.
+- The ECO stage runs to its end (run 22), but a net that it routes again
+  among the finished wires reads worse than before: run 22's new buffers
+  (919 ps of slew) and run 23's clock leaves (111 ps) and resized driver
+  (669 ps) all did. Its full and skew modes ended worse than their source,
+  so `make finish` runs the Vt mode, which changes no wire. Run 22's hold
+  repair, at a 10 ps margin, added 167 hold buffers where sign-off missed
+  hold by 0.25 ps at one endpoint.
 - The Liberty views leave OCV out; on run 21's routed database they are up
   to 38.2 ps optimistic at the ports, and `check-views` fails because the FF
   model's hold slack at `scan_out[0]` is 16.1 ps above the netlist's
