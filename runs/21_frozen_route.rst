@@ -437,7 +437,19 @@ routed DEF shows these nets hopping between layers all along their length:
 ``net34931`` (3 pins) has 108 um of wire, mostly on M4 and M5, with some
 60 vias, and ``net28769`` (3 pins, 101 um on M3 to M7) some 75, read from
 the DEF's via names along each route; the global-route estimate counts
-the wire on its layers but not such via stacks. Fixing that estimate, or holding these nets to the upper layers, is
+the wire on its layers but not such via stacks.
+
+A uniform correction does not fit. The global-route mode of the path table
+was run again on the global-route database with the estimate's via
+resistance (the platform's 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on
+V6 and V7) scaled by 3 and by 6 (an experiment outside the flow; scale 1
+gave the column above exactly). Against the extraction, the mean error over
+the extraction's 20 worst paths went from +36.6 ps (too kind) to +10.5 ps at
+3 and -76.9 ps at 6, but over the global-route stage's 20 worst it went from
+-37.8 ps (too harsh) to -40.8 and -84.3 ps: the scalar-file class, already
+read too harshly, gets harsher, and the clock nets' vias move the tree's
+arrivals too. The fix has to be aimed at the nets that the router takes
+through many layer changes, not at every via. Fixing that estimate, or holding these nets to the upper layers, is
 still to be done; the global-route stage's useful skew (run 24) aims at 20
 ps, which does not cover this class's 30 to 78 ps.
 
