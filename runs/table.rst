@@ -213,6 +213,16 @@ of each run gives its cause and its outcome.
      - 1 router violation
      - 15,241
 
+   * - :doc:`24_grt_skew`
+     - global-route stage with useful skew on run 21's clock tree; judged at global route, not routed
+     - 127,293
+     - -29.8 (stage estimate); -55.5 on a fresh global route
+     - -202
+     - -3.5
+     - 0
+     - —
+     - 15,366
+
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the
 placement estimate takes the calibrated signal wire RC. Runs 13 and 14 give

@@ -68,8 +68,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffering -verbose
 # worse (run 23's first attempt: a clock leaf at 111 ps of slew, hold -29.8
 # ps). The margin of 20 ps covers what the route took from these classes
 # after this stage in run 21 (-39.2 ps here, -51.6 ps extracted).
+# Judged at global route in run 24, the step did not close setup (a fresh
+# global route of its database read -55.5 ps on a class that it left alone)
+# and cost hold and clock spread, so it runs only when CAPTURE_SKEW_MARGIN
+# gives its margin in ps (run 24: 20).
 source flow/scripts/capture_skew.tcl
-capture_skew 20.0
+if {[info exists ::env(CAPTURE_SKEW_MARGIN)] && $::env(CAPTURE_SKEW_MARGIN) ne ""} {
+    capture_skew $::env(CAPTURE_SKEW_MARGIN)
+}
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement

@@ -38,9 +38,11 @@ all), and 57 pins exceed the slew limit, so the block is not signed off.
 Run 23 clocked the failing endpoints' registers later in the ECO round
 (useful skew), which the extraction allowed, but the clock leaves and a
 long net that it routed again among the finished wires came out far worse
-(setup -75.6 ps, hold -29.8 ps on its final stage). The skew has moved into
-the global-route stage, before the detailed route (run 24, judged at global
-route); a routed result with it is still to come. Run 21's path table shows
+(setup -75.6 ps, hold -29.8 ps on its final stage). Run 24 took the skew
+into the global-route stage, before the detailed route: judged there, it
+lifted run 21's worst paths but a fresh global route of its database found
+another class at -55.5 ps, so it was not routed, and the step is now off
+unless asked for (`CAPTURE_SKEW_MARGIN`). Run 21's path table shows
 why the worst class escapes the stages before the route: the lane operands
 fed from the sequencer's register-address copies read 30 to 78 ps worse
 once extracted, through the via resistance of the chase's long select nets.
@@ -159,12 +161,14 @@ Open, each with its figure:
   100 um nets; run 21's path table), so the stages before the route do not
   see it; a resistance estimate that counts those vias, or holding the nets
   to fewer layer changes, is still to be done. Every failing register had
-  output room for a later clock (run 23), and the global-route stage now
-  takes it (run 24), not yet routed.
+  output room for a later clock (run 23); taken in the global-route stage
+  with one 20 ps margin for every class (run 24), it left another class at
+  -55.5 ps on a fresh global route, and was not routed.
 - Slew: 30 pins over the limit at SS at best (run 21, worst 520 ps), on nets
   that the global-route stage's design repair had judged under its 20 %
   margin; 57 after run 22's ECO round (worst 919 ps). The stage's margin is
-  now 35 % (run 24), not yet routed.
+  now 35 % (run 24: 387 buffers on 208 nets, against 215 nets over), not yet
+  routed.
 - Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
   control clock gate, which the lane's unit bench catches, a Z update of the
   chase at a rotation index that never occurs, a register-file word's write
