@@ -6,7 +6,8 @@ outline of 232.47 x 154.98 um (the frozen RTL's), with one clock, one
 synchronous reset and its supply on M8 and M9. The chip takes it as the views
 below and these notes. The port behaviour is given in Interface. The figures
 in the sections below are still those of run 07, the first engine on an
-outline of 207.36 x 138.24 um, except where a section names run 21 or run 22; the
+outline of 207.36 x 138.24 um, except where a section names run 21, run 22
+or the frozen RTL; the
 release run will replace them. Neither run signs off, so the views are for
 integration trials only. The ports, the supply grid, reset and scan carry
 over; outline, timing and power differ.
