@@ -78,7 +78,8 @@ repository.
 Pins
 ----
 
-The tables below are generated from ``cbf.lef`` of run 07 by ``doc/pins.py``.
+The tables below are generated from ``cbf.lef`` of run 21 (the frozen RTL's
+outline and pins, which later runs of it keep) by ``doc/pins.py``.
 Signal pins are on M4 to M7 only, and none is on the north edge.
 
 .. include:: pins.inc
@@ -94,24 +95,24 @@ Clock
 scan shift. The constraints assume 30 ps of uncertainty for setup and 8 ps for
 hold, with 5% on-chip variation on cells and nets and 10% on the SRAMs.
 
-.. list-table:: Insertion delay of ``clk``, rising edge (run 07)
+.. list-table:: Insertion delay of ``clk``, rising edge (run 21, the frozen RTL routed)
    :header-rows: 1
 
    * - source
      - SS
      - FF
    * - timing model, min / max
-     - 188.3 / 284.9 ps
-     - 120.3 / 187.7 ps
-   * - layout, registers' min / mean / max
-     - 206.1 / 252.9 / 291.3 ps
-     - 129.5 / 159.6 / 190.1 ps
+     - 201.0 / 292.5 ps
+     - 129.7 / 197.1 ps
+   * - layout, registers' min / mean / max (final stage)
+     - 221.8 / 264.3 / 297.6 ps
+     - 140.4 / 169.1 / 198.4 ps
 
 The model is made with an ideal edge at ``clk`` and without on-chip variation.
-The layout figures include both, with the constraints' driver at the pin
-(``check-port-clock``). The port budgets count from the registers' mean
+The layout figures are the final stage's, with both. Run 07's were 188.3 /
+284.9 ps (model) and 252.9 ps (mean) at SS. The port budgets count from the registers' mean
 arrival, so the chip must clock the estimator's and the packer's registers at
-that arrival (252.9 ps after ``clk`` at SS), or take their skew out of the
+that arrival (264.3 ps after ``clk`` at SS in run 21), or take their skew out of the
 470 ps and 415 ps outside the block.
 
 Port budgets
