@@ -1,5 +1,5 @@
 ASAP7 = $(FLOW_HOME)/platforms/asap7
-BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
+BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/drt_retry.tcl flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
 VIEWS = $(FLOW_BUILD)/views
 
 .PHONY: cts route finish eco eco2 views gds
@@ -29,11 +29,13 @@ $(FLOW_BUILD)/6_2_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/scripts/6_2_final.t
 	$(call flow_stage,6_2_final)
 
 # One ECO round on the routed database in its own extraction. A database
-# that meets setup and hold passes through unchanged. The round swaps Vt
-# only (ECO_MOVES=vt), which changes no wire: a net routed again among the
+# that meets setup and hold passes through unchanged. Setup is repaired by
+# Vt swaps only, which change no wire: a net routed again among the
 # finished wires reads worse than before, whether a new buffer's (run 22,
 # ECO_MOVES=all) or a clock leaf's and a resized driver's (run 23,
-# ECO_MOVES=skew).
+# ECO_MOVES=skew). Wires change only where the extraction fails an
+# electrical or hold check (ECO_MOVES=close): constant nets behind a tie
+# cell's inverter folded into tie cells, nets over the slew limit, and hold.
 eco: $(FLOW_BUILD)/7_1_eco.odb
 
 # The repairs and the detailed route run in two sessions, since the router's
@@ -48,7 +50,7 @@ define eco_round
 endef
 
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/6_2_final.odb flow/scripts/7_1_eco.tcl flow/scripts/7_1_eco_route.tcl $(BACKEND_SHELL_SCRIPTS)
-	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,vt)
+	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,close)
 
 $(FLOW_BUILD)/7_2_final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)

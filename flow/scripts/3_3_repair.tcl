@@ -3,6 +3,7 @@ open_stage $build/3_2_scan_stitch.odb
 
 # one tie cell for each load, ahead of any parasitics
 source flow/scripts/tie_cells.tcl
+fold_tie_gates
 split_tie_nets
 estimate_parasitics -placement
 

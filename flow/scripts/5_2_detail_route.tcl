@@ -29,10 +29,19 @@ if {!$from_pass1} {
     write_db $build/5_2_detail_route_pass1.odb
 }
 set_thread_count 4
-detailed_route \
+# From the first pass's database, the router takes the access points that the
+# first pass stored rather than computing them again among its wires. Either
+# way, in run 25 a scan flop's SE pin stopped the router at the end of its
+# first iteration (DRT-1231): see drt_retry.tcl.
+set pass2_args {}
+if {$from_pass1} {
+    lappend pass2_args -no_pin_access
+}
+source flow/scripts/drt_retry.tcl
+set route_retries [route_retrying $build/logs/5_2_detail_route.log \
     -output_drc $build/reports/5_2_route_drc.rpt \
     -droute_end_iter 17 \
-    -verbose 1
+    -verbose 1 {*}$pass2_args]
 set_thread_count 8
 
 # ASAP7 has no antenna rules; a repair would cost another detailed route.
@@ -58,4 +67,4 @@ close $drc
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
 write_def $build/5_2_detail_route.def
-save_stage 5_2_detail_route [list router_violations $violations antenna_violations $antennas]
+save_stage 5_2_detail_route [list router_violations $violations antenna_violations $antennas route_retries $route_retries]

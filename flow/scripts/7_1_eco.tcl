@@ -14,8 +14,13 @@ set moves all
 if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES) ne ""} {
     set moves $::env(ECO_MOVES)
 }
-if {$moves ni {all vt skew}} {
-    error "ECO_MOVES: $moves is none of all, vt and skew"
+# ECO_MOVES=close: the vt round, and structural edits only where the
+# extraction fails an electrical or hold check: each constant net behind a
+# tie cell's inverter or buffer is folded into tie cells at its loads
+# (tie_cells.tcl), a net over the slew limit on the extraction is repaired,
+# and hold is repaired with a small margin after the Vt swaps.
+if {$moves ni {all vt skew close}} {
+    error "ECO_MOVES: $moves is none of all, vt, skew and close"
 }
 if {[info exists ::env(ECO_SOURCE)] && $::env(ECO_SOURCE) ne ""} {
     set eco_source $::env(ECO_SOURCE)
@@ -31,9 +36,19 @@ foreach corner {slow fast} {
 }
 set before_setup [sta::worst_slack -max -corner slow]
 set before_hold [sta::worst_slack -min -corner fast]
+# pins over the slew limit at the slow corner, on the extraction
+report_check_types -max_slew -violators -corner slow > $build/reports/${eco}_slew_before.txt
+set slew_before 0
+set in [open $build/reports/${eco}_slew_before.txt]
+while {[gets $in line] >= 0} {
+    if {[string match "*VIOLATED*" $line]} {
+        incr slew_before
+    }
+}
+close $in
 
 # A clean database passes unchanged, and the route session has nothing to do.
-if {$before_setup >= 0 && $before_hold >= 0} {
+if {$before_setup >= 0 && $before_hold >= 0 && ($moves ne "close" || $slew_before == 0)} {
     save_stage $eco [list \
         slack_before [format "setup %.1f ps, hold %.1f ps" $before_setup $before_hold] \
         cells_added 0 \
@@ -249,6 +264,15 @@ if {$moves eq "all"} {
         [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
         [sta::worst_slack -min -corner fast]]
 } else {
+    if {$moves eq "close"} {
+        remove_fillers
+        source flow/scripts/tie_cells.tcl
+        set tie_folded [fold_tie_gates]
+        # Only nets over the limit on the extraction: the repair's new nets are
+        # estimated from placement, and read lower than routed.
+        repair_design -slew_margin 0 -verbose
+        legalize_changed $masters
+    }
     # Vt swaps only: every net keeps its wires and its extraction, so the
     # slack that the repair reports is the layout's. Hold is not repaired,
     # since that would add cells; it is reported after.
@@ -262,6 +286,11 @@ if {$moves eq "all"} {
     # The update routes nothing new, since no wire changes; on run 22's
     # final database it stopped on the block's congestion (GRT-0116).
     global_route -end_incremental -allow_congestion
+    if {$moves eq "close"} {
+        # after the Vt swaps, which take hold slack from the short paths
+        repair_timing -hold -hold_margin 4 -verbose
+        legalize_changed $masters
+    }
     puts [format "eco vt: setup %.1f ps, TNS %.1f ps at SS, hold %.1f ps at FF on the extraction" \
         [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
         [sta::worst_slack -min -corner fast]]
@@ -354,10 +383,12 @@ write_db $build/${eco}_repaired.odb
 set out [open $build/reports/${eco}_repair.txt w]
 puts $out [list \
     slack_before [format "setup %.1f ps, hold %.1f ps" $before_setup $before_hold] \
+    slew_lines_before $slew_before \
     clock_buffers_resized $clock_resized \
     capture_skew_groups [expr {[info exists ::capture_skew_groups] ? [llength $::capture_skew_groups] : 0}] \
     capture_skew_buffers [expr {[info exists ::capture_skew_groups] ? [tcl::mathop::+ 0 {*}[lmap g $::capture_skew_groups {lindex $g 2}]] : 0}] \
     slew_drivers_resized [expr {[info exists slew_resized] ? $slew_resized : 0}] \
+    tie_gates_folded [expr {[info exists tie_folded] ? $tie_folded : 0}] \
     cells_added $added \
     vt_swapped_in_place $vt_swapped \
     nets_routed_again [dict size $touched]]

@@ -19,44 +19,8 @@ set block [ord::get_db_block]
 
 # The router stops after its 12th pass: in run 22 it reached 1 violation in
 # its 8th and held it through its 30th, at 1 to 2 minutes a pass.
-#
-# A detailed route on a routed block can stop with DRT-1231, a pin without
-# an access point, on a net that the ECO did not touch. The wires of the
-# nets on the pins that the log names are destroyed too, and the route runs
-# again, at most twice more. The log is the stage's own, as the makefile
-# writes it.
-proc eco_route {report log_file} {
-    set block [ord::get_db_block]
-    for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -droute_end_iter 12 -verbose 1} message]} {
-            return $attempt
-        }
-        if {$attempt >= 2 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-            error $message
-        }
-        set log [open $log_file]
-        set text [read $log]
-        close $log
-        set destroyed 0
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                continue
-            }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-                continue
-            }
-            puts "eco route: wires of [[$iterm getNet] getName] destroyed for $pin"
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            incr destroyed
-        }
-        if {!$destroyed} {
-            error $message
-        }
-    }
-}
+
+source flow/scripts/drt_retry.tcl
 
 # A round that changed no wire (Vt swaps only) has nothing to route.
 if {[dict get $repair nets_routed_again] == 0} {
@@ -64,7 +28,8 @@ if {[dict get $repair nets_routed_again] == 0} {
     set violations "none routed: no wire changed"
 } else {
     set_thread_count 8
-    set route_retries [eco_route $build/reports/${eco}_route_drc.rpt $build/logs/${eco}_route.log]
+    set route_retries [route_retrying $build/logs/${eco}_route.log \
+        -output_drc $build/reports/${eco}_route_drc.rpt -droute_end_iter 12 -verbose 1]
 
     set violations 0
     set drc [open $build/reports/${eco}_route_drc.rpt]
