@@ -37,11 +37,21 @@ set pass2_args {}
 if {$from_pass1} {
     lappend pass2_args -no_pin_access
 }
-source flow/scripts/drt_retry.tcl
-set route_retries [route_retrying $build/logs/5_2_detail_route.log \
-    -output_drc $build/reports/5_2_route_drc.rpt \
-    -droute_end_iter 17 \
-    -verbose 1 {*}$pass2_args]
+# DRT_SECOND_PASS=0 leaves the first pass's result as the stage's. In run 25
+# the second pass took its first two iterations at 25 minutes each (every
+# tile again at four threads), reached 21 violations at its 6th, and its 7th,
+# on stubborn tiles, held 44.6 GB at four threads and had not ended after 25
+# minutes; it was stopped.
+set route_retries 0
+if {[info exists ::env(DRT_SECOND_PASS)] && $::env(DRT_SECOND_PASS) eq "0"} {
+    puts "second pass skipped (DRT_SECOND_PASS=0): the first pass's route stands"
+} else {
+    source flow/scripts/drt_retry.tcl
+    set route_retries [route_retrying $build/logs/5_2_detail_route.log \
+        -output_drc $build/reports/5_2_route_drc.rpt \
+        -droute_end_iter 17 \
+        -verbose 1 {*}$pass2_args]
+}
 set_thread_count 8
 
 # ASAP7 has no antenna rules; a repair would cost another detailed route.
