@@ -334,7 +334,11 @@ puts "eco route: $changed_pins nets with changed pins routed again"
 
 # nets that the detailed route's report names, routed again too
 set drc_nets 0
-if {$moves ne "vt" && [file exists $build/reports/$source_drc]} {
+# Not in the close round: on run 25's first routing pass, the 30 nets of its
+# 31 violations, most of them in the scalar file's M2 and at the grid's M3
+# via landings, routed again from fresh guides, left 1,715 violations after
+# the ECO route's 7th iteration (run 26).
+if {$moves ni {vt close} && [file exists $build/reports/$source_drc]} {
     set drc [open $build/reports/$source_drc]
     while {[gets $drc line] >= 0} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
