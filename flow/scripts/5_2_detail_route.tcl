@@ -19,8 +19,9 @@ set_thread_count 8
 # about 1.5 minutes an iteration. In run 25 (resistance-aware global route)
 # 31 were left at the 13th, and the 14th, the router's first on its
 # stubborn tiles, grew past the machine's 47 GB at eight threads and was
-# killed (anon-rss 46.7 GiB). The database is written after the first pass,
-# and a second pass at four threads takes what is left.
+# killed (anon-rss 46.7 GiB). The database is written after the first pass;
+# a second pass at four threads (DRT_SECOND_PASS=1) can take what is left,
+# and the ECO round routes its own changes.
 if {!$from_pass1} {
     detailed_route \
         -output_drc $build/reports/5_2_route_drc.rpt \
@@ -37,14 +38,15 @@ set pass2_args {}
 if {$from_pass1} {
     lappend pass2_args -no_pin_access
 }
-# DRT_SECOND_PASS=0 leaves the first pass's result as the stage's. In run 25
-# the second pass took its first two iterations at 25 minutes each (every
-# tile again at four threads), reached 21 violations at its 6th, and its 7th,
-# on stubborn tiles, held 44.6 GB at four threads and had not ended after 25
-# minutes; it was stopped.
+# The second pass runs only with DRT_SECOND_PASS=1; otherwise the first
+# pass's route is the stage's. In run 25 (run 26 record) the second pass took
+# its first two iterations at 25 minutes each (every tile again, at four
+# threads), went from 31 to 21 violations by its 6th, and its 7th, on
+# stubborn tiles, held 44.6 GB at four threads and had not ended after 25
+# minutes, with up to nine more to come; it was stopped.
 set route_retries 0
-if {[info exists ::env(DRT_SECOND_PASS)] && $::env(DRT_SECOND_PASS) eq "0"} {
-    puts "second pass skipped (DRT_SECOND_PASS=0): the first pass's route stands"
+if {![info exists ::env(DRT_SECOND_PASS)] || $::env(DRT_SECOND_PASS) ne "1"} {
+    puts "second pass not run (DRT_SECOND_PASS=1 runs it): the first pass's route stands"
 } else {
     source flow/scripts/drt_retry.tcl
     set route_retries [route_retrying $build/logs/5_2_detail_route.log \
