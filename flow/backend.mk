@@ -33,9 +33,10 @@ $(FLOW_BUILD)/6_2_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/scripts/6_2_final.t
 # Vt swaps only, which change no wire: a net routed again among the
 # finished wires reads worse than before, whether a new buffer's (run 22,
 # ECO_MOVES=all) or a clock leaf's and a resized driver's (run 23,
-# ECO_MOVES=skew). Wires change only where the extraction fails an
-# electrical or hold check (ECO_MOVES=close): constant nets behind a tie
-# cell's inverter folded into tie cells, nets over the slew limit, and hold.
+# ECO_MOVES=skew). Nor did the close mode (run 26, ECO_MOVES=close), which
+# changes wires only where the extraction fails an electrical or hold check:
+# its slew buffer on a 43-load net took the net's whole route, and setup went
+# from -20.1 to -31.6 ps, router violations from 31 to 533.
 eco: $(FLOW_BUILD)/7_1_eco.odb
 
 # The repairs and the detailed route run in two sessions, since the router's
@@ -50,7 +51,7 @@ define eco_round
 endef
 
 $(FLOW_BUILD)/7_1_eco.odb: $(FLOW_BUILD)/6_2_final.odb flow/scripts/7_1_eco.tcl flow/scripts/7_1_eco_route.tcl $(BACKEND_SHELL_SCRIPTS)
-	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,close)
+	$(call eco_round,7_1_eco,6_2_final,5_2_route_drc.rpt,vt)
 
 $(FLOW_BUILD)/7_2_final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)
