@@ -231,6 +231,15 @@ of each run gives its cause and its outcome.
      - 0
      - 31 after the first pass
      - 15,225
+   * - :doc:`26_route_end_eco`
+     - run 25's first routing pass kept (its second pass could not end in a session); ECO round in close mode (slew, hold, tie folds) and in Vt mode
+     - 125,459 (Vt round); 125,476 (close round)
+     - -20.1 before the rounds; -31.6 after the close round (sign-off: -31.6, 3 endpoints); the Vt round's +4.7 stands on 20 nets left without wire (sign-off's parasitics check fails)
+     - 0; -50 after the close round
+     - -1.9 extracted (one SRAM write-data input)
+     - 0
+     - 31 before the rounds; 533 after the close round's route
+     - 15,225
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

@@ -332,6 +332,22 @@ foreach net [$block getNets] {
 }
 puts "eco route: $changed_pins nets with changed pins routed again"
 
+# Nets left without a wire: the global router's incremental update after the
+# Vt swaps destroys the wires of the swapped cells' nets. In run 26's Vt
+# round, 20 such nets went to the final stage unrouted (sign-off's
+# parasitics check failed, and the timer read them without wire).
+set lost_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        dict set touched [$net getName] $net
+        incr lost_wires
+    }
+}
+puts "eco route: $lost_wires nets without a wire routed again"
+
 # nets that the detailed route's report names, routed again too
 set drc_nets 0
 # Not in the close round: on run 25's first routing pass, the 30 nets of its

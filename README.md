@@ -31,33 +31,27 @@ and the placement meets the placement gate at -46.9 ps against -52 ps (run
 um, is fixed in the floorplan stage. Run 21 took that placement through the
 clock tree, routing and extraction: before the ECO it missed setup at SS by
 51.6 ps on 68 endpoints (TNS -0.754 ns) and hold at FF by 0.25 ps, with 30
-pins over the slew limit. Run 22 is the first ECO round to run to its end on
-it (`7_2_final`, from commit dcbedfc's stage with the fixes of 0f9bbd3):
-hold now passes, but setup is worse, -66.2 ps on 268 endpoints (4.738 ns in
-all), and 57 pins exceed the slew limit, so the block is not signed off.
-Run 23 clocked the failing endpoints' registers later in the ECO round
-(useful skew), which the extraction allowed, but the clock leaves and a
-long net that it routed again among the finished wires came out far worse
-(setup -75.6 ps, hold -29.8 ps on its final stage). Run 24 took the skew
-into the global-route stage, before the detailed route: judged there, it
-lifted run 21's worst paths but a fresh global route of its database found
-another class at -55.5 ps, so it was not routed, and the step is now off
-unless asked for (`CAPTURE_SKEW_MARGIN`). Run 21's path table shows
-why the worst class escapes the stages before the route: the lane operands
-fed from the sequencer's register-address copies read 30 to 78 ps worse
-once extracted, through the via resistance of the chase's long select nets,
-which the router took along M3 and M4 with a jog through two to four vias
-at nearly every M5 supply strap. Run 25 routes the worst tenth of the nets
-by slack resistance-aware (`GRT_CRITICAL_NETS`), which takes those nets to
-M6 and M7: its global-route stage reads -7.2 ps (TNS -0.058 ns) on run
-21's clock tree, against -39.2 ps (-2.49 ns). Its first detailed route was
-killed out of memory in the router's 14th iteration; the stage now routes
-in two passes. After the first pass (31 router violations left, no fill)
-the final stage's timer reads setup -20.1 ps, TNS -0.097 ns, and hold -1.9
-ps on the extraction (run 25 record), against run 21's -51.6 ps, -0.754 ns
-and -0.3 ps; sign-off's timing groups read the same (12 endpoints), with 34
-pins over the slew limit. Its second routing pass, fill, the ECO round and
-a full sign-off are still to run.
+pins over the slew limit; its ECO rounds (runs 22 and 23) ended worse, since
+every net that they routed again among the finished wires read worse. The
+worst class, the lane operands fed by the chase's and the sequencer's long
+select nets, read 30 to 78 ps worse once extracted, through the vias of
+jogs at nearly every M5 supply strap. Run 25 routes the worst tenth of the
+nets by slack resistance-aware (`GRT_CRITICAL_NETS`), which takes those nets
+to M6 and M7: -7.2 ps at global route and -20.1 ps (12 endpoints) on the
+extraction of its first routing pass, which leaves 31 router violations.
+Run 26 takes that route on: a second routing pass could not end within a
+session (two 25-minute iterations over every tile, then stubborn-tiles
+iterations of about 30 minutes at 44.6 GB), so the first pass's route
+stands. Its ECO rounds did not close it: six Vt swaps read +0.6 ps on the
+extraction, but the global router's incremental update around them
+destroyed the wires of the swapped cells' 20 nets, which then went
+unrouted (sign-off's parasitics check fails on that database); a round that
+also repaired slew and hold (`ECO_MOVES=close`) cleared slew at SS, but
+routed those nets and its new ones among the finished wires into 533
+router violations and -31.6 ps of setup (sign-off's timing groups, run 26
+record). The ECO round now routes every net left without a wire; that has
+not been run yet. Routing, drc and lvs have not been run on runs 25 and
+26.
 Sign-off of run 22 passes drc, lvs, rtl, gatesim, equiv, ir and power; the
 table says which figure comes from which run, and rows still from run 07 or
 run 11 carried the first engine.
@@ -74,9 +68,9 @@ run 11 carried the first engine.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps (TNS -5.18 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates; worst family the lanes' result bus into the register file | run 20, `make placement-gate`; **met** (5.1 ps of margin); how well it predicts the routed result is not yet measured on the second engine |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | best -20.1 ps, 12 of 25,585 endpoints, TNS -0.097 ns, on the first routing pass of run 25 (resistance-aware global route; 31 router violations left, no fill), worst from the chase's issue copy into lane 1's operand register; on a complete route -51.6 ps, 68 endpoints, TNS -0.754 ns, before the ECO (run 21); worst from the sequencer's register-address copies into lane 0's operand registers. After the ECO round -66.2 ps, 268 endpoints, 4.738 ns (run 22); after the ECO skew round -75.6 ps on the final stage's timer (run 23) | sign-off's timing groups on run 25's first pass; sign-off of runs 21 and 22, final stage of run 23; **open** |
-| hold at FF | 8 ps uncertainty | passes after the ECO round (+6.2 ps on the final stage's timer); -0.25 ps before it (run 21); -1.9 ps at one SRAM write-data input on run 25's first routing pass | sign-off of run 22; sign-off's timing groups on run 25's first pass |
-| slew | 320 ps | 57 pins over at SS after the ECO round, worst 919 ps at the 17 loads of a BUFx16f that the round inserted (`u_engine/u_scalar_file/wire47219`); 30 pins, worst 520 ps, before it (run 21); 34 pins, worst 469 ps, on run 25's first routing pass | sign-off of run 22; sign-off's timing groups on run 25's first pass; **open** |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | best -20.1 ps, 12 of 25,585 endpoints, TNS -0.097 ns, on the first routing pass of run 25 (resistance-aware global route; 31 router violations left), worst from the chase's issue copy into lane 1's operand register; run 26's ECO rounds: -31.6 ps, 3 endpoints (close round, 533 router violations), and a Vt round that left 20 nets without wire; on a complete route -51.6 ps, 68 endpoints, TNS -0.754 ns, before the ECO (run 21); worst from the sequencer's register-address copies into lane 0's operand registers. After the ECO round -66.2 ps, 268 endpoints, 4.738 ns (run 22); after the ECO skew round -75.6 ps on the final stage's timer (run 23) | sign-off's timing groups on run 25's first pass; sign-off of runs 21 and 22, final stage of run 23; **open** |
+| hold at FF | 8 ps uncertainty | passes after the ECO round (+6.2 ps on the final stage's timer); -0.25 ps before it (run 21); -1.9 ps at one SRAM write-data input on run 25's first routing pass, -1.8 ps there after run 26's close round | sign-off of run 22; sign-off's timing groups on runs 25 and 26 |
+| slew | 320 ps | 57 pins over at SS after the ECO round, worst 919 ps at the 17 loads of a BUFx16f that the round inserted (`u_engine/u_scalar_file/wire47219`); 30 pins, worst 520 ps, before it (run 21); 34 pins, worst 469 ps, on run 25's first routing pass, 16 of them on one constant net (a tie's inverter, which the resizer leaves alone; now folded into tie cells); none at SS and 4 at FF (worst 321.4 ps) after run 26's close round | sign-off of run 22; sign-off's timing groups on runs 25 and 26; **open** |
 | routing, DRC, LVS | clean | global-route overflow 0 (run 21); 1 router violation left after the ECO route (as after run 21's route); sign-off's drc, lvs and routing pass | runs 21 and 22 |
 | static IR drop | within 3% per rail | 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 22 |
 | power | stated | 83.9 mW at the sign-off corner, of which 27.3 mW in the six SRAMs (as their Liberty and the configuration state them), 6.7 mW in the clock and 1.0 mW leakage | sign-off of run 22 |
@@ -122,7 +116,7 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make place` | synthesis through detailed placement in `build/cbf/` |
 | `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
 | `make cts`, `make route` | the clock tree; global and detailed routing |
-| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps only, which change no wire; a database that meets setup and hold passes unchanged) and the final database `7_2_final` with its GDS |
+| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup; the nets that the router's incremental update leaves without wire are routed again; a database that meets setup and hold passes unchanged) and the final database `7_2_final` with its GDS |
 | `make eco2` | a second Vt round on `7_2_final` and its extraction, giving `7_4_final`; not part of `make finish` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
@@ -181,12 +175,26 @@ Open, each with its figure:
   its stubborn-tiles iterations, so the route runs in two passes. Every failing register had
   output room for a later clock (run 23); taken in the global-route stage
   with one 20 ps margin for every class (run 24), it left another class at
-  -55.5 ps on a fresh global route, and was not routed.
+  -55.5 ps on a fresh global route, and was not routed. Run 26: six Vt
+  swaps read +0.6 ps on run 25's extraction, but the router's incremental
+  update left the swapped cells' 20 nets without wire; the ECO round now
+  routes such nets, and has not been run since.
+- Routing: run 25's first routing pass leaves 31 router violations, at the
+  grid's M3 via landings and in the scalar file's M2; a second pass could
+  not end within a session (run 26), and routing, drc and lvs have not been
+  run on runs 25 and 26. A full route takes about 2.5 hours and 42 GB at
+  eight threads, so a clean-checkout `make signoff` does not fit a session.
+  A sparser M5 grid (2.7 um, a third fewer grid vias) is the next step to
+  try.
 - Slew: 30 pins over the limit at SS at best (run 21, worst 520 ps), on nets
   that the global-route stage's design repair had judged under its 20 %
   margin; 57 after run 22's ECO round (worst 919 ps). The stage's margin is
   now 35 % (run 24: 387 buffers on 208 nets, against 215 nets over); on run
-  25's first routing pass 34 pins are over at SS, worst 469 ps.
+  25's first routing pass 34 pins are over at SS, worst 469 ps: 16 on a
+  constant net behind a tie's inverter, which the resizer leaves alone and
+  placement repair now folds into tie cells, and 18 on a 43-load net read
+  1.7 times its estimate. Run 26's close ECO round cleared them at SS, but
+  at 502 more router violations.
 - Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
   control clock gate, which the lane's unit bench catches, a Z update of the
   chase at a rotation index that never occurs, a register-file word's write
