@@ -266,8 +266,17 @@ same 20 nets lead the close round's 533 violations (``register_address[15]``
 65, ``register_address[3]`` 36, four register-file nets with 32 to 33
 each): there they were routed again from fresh guides among the finished
 wires, and read worse. The ECO round now routes again every signal net
-that has no wire after its repairs (commit of this record); that route has
-not yet been run. Run 22's Vt round (``eco2``) went through the same
+that has no wire after its repairs (commit 3ec6378). Its repair session,
+run on the same ``6_2_final`` in Vt mode (``ECO_NAME=7_1_eco_check``,
+01:51 to 01:57), found exactly these nets::
+
+    eco vt: setup 0.6 ps, TNS 0.0 ps at SS, hold -1.9 ps at FF on the extraction
+    eco route: 20 nets without a wire routed again
+    eco route: 6 cells swapped to another Vt in place keep their wires
+    eco route: 20 nets routed again
+
+Its route session, the final stage and sign-off on the result have not yet
+been run. Run 22's Vt round (``eco2``) went through the same
 update, so its -64.1 ps may stand on unrouted nets too; it was not
 re-read.
 
