@@ -50,11 +50,11 @@ process of its own (``DRT_FROM_PASS1=1``):
        [ERROR DRT-1231] Pin u_engine/u_cordic/destination_q\[4\]\[2\]$_DFF_P_/SE does not have access point
 
    The iteration went on to 70 % (72 violations); the stage would have
-   stopped at its end. Stopped by hand.
+   stopped at its end. Stopped there.
 2. 20:53, with ``-no_pin_access``, so that the router takes the access
    points that the first pass stored (the pin has one: read in odb, 958 of
    449,735 signal pins have none, all of them SRAM pins): the same error at
-   the same pin, at the same point. Stopped by hand. The stage now retries
+   the same pin, at the same point. Stopped there. The stage now retries
    as the ECO route does (``flow/scripts/drt_retry.tcl``): the wires of the
    net on each pin that the log names are destroyed and the route runs
    again, at most twice more.
