@@ -1,4 +1,5 @@
 import argparse
+import math
 import os
 import sys
 
@@ -70,7 +71,13 @@ def check_scalar_units(rng, count):
     scalar = np.array([units.parts(units.cordic(units.word(int(a), int(b)))) for a, b in zip(re, im)]).T
     ok &= compare("cordic", np.stack([magnitude, angle]), scalar, count)
     zero = [units.parts(units.cordic(0))[1], int(sim.cordic(np.zeros(1, dtype=np.int64), np.zeros(1, dtype=np.int64))[1][0])]
-    ok &= compare("cordic angle of (0, 0)", np.array(zero), np.array([18182, 18182]), 1)
+    ok &= compare("cordic angle of (0, 0)", np.array(zero), np.array([0, 0]), 1)
+    # inputs of a few units keep the angle's precision, as the unit word's phase has it
+    small = [(a, b) for a in range(-4, 5) for b in range(-4, 5) if a or b]
+    error = max(abs((units.parts(units.cordic(units.word(a, b)))[1] - math.atan2(b, a) / (2 * math.pi) * 65536 + 32768)
+                    % 65536 - 32768) for a, b in small)
+    print(f"{'cordic of small inputs':27s} {len(small)} inputs, worst angle {error:.2f} of 2^16 a turn (limit 2)")
+    ok &= error <= 2
     values = random_words(rng, count)
     exponent = rng.integers(0, 16, size=count)
     ok &= compare("leading sign bits", sim.leading_sign_bits(values),
@@ -84,7 +91,7 @@ def check_quantizers():
     """Directed angles per codebook: psi at 0, 45 and 90 degrees, phi near 0 and a full turn."""
     ok = True
     for codebook, (bpsi, bphi) in enumerate(units.CODEBOOKS):
-        # the cordic of (x, 0) can come out a few units below zero (x = 1000 gives 0xfffd), which must give 0
+        # angles from the cordic itself at 0, 45 and 90 degrees
         zero_angle = units.parts(units.cordic(units.word(1000, 0)))[1]
         diagonal = units.parts(units.cordic(units.word(20000, 20000)))[1]
         cases = [("psi 0", units.psi_index(0x0000, bpsi), 0),

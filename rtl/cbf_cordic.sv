@@ -17,14 +17,16 @@ module cbf_cordic #(
   output logic [31:0]             result
 );
 
-  // the fold and iteration 0, then two iterations a stage, and iteration 15 with the output
-  localparam int STAGES = 8;
+  // normalization and fold, eight stages of two iterations, and the output
+  localparam int STAGES = 10;
 
   // x and y carry two guard bits and stay below 2^19, z is kept modulo 2^18
   typedef struct packed {
     logic [19:0] x;
     logic [19:0] y;
     logic [17:0] z;
+    logic [3:0]  shift;
+    logic        zero;
   } rotation_t;
 
   // a[i] = floor(atan(2^-i) / (2 pi) * 2^18 + 0.5)
@@ -55,6 +57,8 @@ module cbf_cordic #(
     logic [19:0] y_shifted;
     x_shifted = $signed(value.x) >>> i;
     y_shifted = $signed(value.y) >>> i;
+    iterate.shift = value.shift;
+    iterate.zero = value.zero;
     if (!value.y[19]) begin
       iterate.x = value.x + y_shifted;
       iterate.y = value.y - x_shifted;
@@ -97,54 +101,75 @@ module cbf_cordic #(
     end
   end
 
-  // operand and quadrant fold
+  // operand, normalization and quadrant fold
   logic [31:0] operand_q;
-  rotation_t   folded;
-  logic [19:0] x_scaled;
-  logic [19:0] y_scaled;
 
   always_ff @(posedge cordic_clk) begin
     operand_q <= operand;
   end
 
-  assign x_scaled = {{2{operand_q[15]}}, operand_q[15:0], 2'b00};
-  assign y_scaled = {{2{operand_q[31]}}, operand_q[31:16], 2'b00};
+  // Both parts shift left by the sign bits that they share, so that small
+  // inputs keep their precision. Bit k of redundant is set where bit k of either
+  // part differs from the bit above it.
+  logic [14:0] redundant;
+  logic [3:0]  shift;
+  logic [16:0] x_folded;
+  logic [16:0] y_folded;
+  logic [16:0] x_normalized;
+  logic [16:0] y_normalized;
+  rotation_t   folded;
+
+  assign redundant = (operand_q[15:1] ^ operand_q[14:0]) | (operand_q[31:17] ^ operand_q[30:16]);
 
   always_comb begin
-    if (operand_q[15]) begin
-      folded.x = -x_scaled;
-      folded.y = -y_scaled;
-      folded.z = 18'h20000;
-    end else begin
-      folded.x = x_scaled;
-      folded.y = y_scaled;
-      folded.z = 18'h00000;
+    shift = 4'd15;
+    for (int k = 0; k < 15; k++) begin
+      if (redundant[k]) shift = 4'(14 - k);
     end
   end
 
-  // rotation stages
-  rotation_t stage [1:STAGES];
+  assign x_folded = operand_q[15] ? -{operand_q[15], operand_q[15:0]} : {operand_q[15], operand_q[15:0]};
+  assign y_folded = operand_q[15] ? -{operand_q[31], operand_q[31:16]} : {operand_q[31], operand_q[31:16]};
+  assign x_normalized = x_folded << shift;
+  assign y_normalized = y_folded << shift;
 
-  for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    if (k == 0) begin : g_first
+  always_comb begin
+    folded.x = {{1{x_normalized[16]}}, x_normalized, 2'b00};
+    folded.y = {{1{y_normalized[16]}}, y_normalized, 2'b00};
+    folded.z = operand_q[15] ? 18'h20000 : 18'h00000;
+    folded.shift = shift;
+    folded.zero = operand_q == '0;
+  end
+
+  // rotation stages
+  rotation_t stage [1:STAGES-1];
+
+  for (genvar k = 1; k < STAGES; k++) begin : g_stage
+    if (k == 1) begin : g_first
       always_ff @(posedge cordic_clk) begin
-        stage[k+1] <= iterate(folded, 0);
+        stage[k] <= folded;
       end
     end else begin : g_next
       always_ff @(posedge cordic_clk) begin
-        stage[k+1] <= iterate(iterate(stage[k], 2 * k - 1), 2 * k);
+        stage[k] <= iterate(iterate(stage[k-1], 2 * k - 4), 2 * k - 3);
       end
     end
   end
 
   // x is never negative after the fold
-  rotation_t final_rotation;
+  logic [19:0] magnitude;
+  logic [31:0] result_q;
 
-  assign final_rotation = iterate(stage[STAGES], 15);
+  assign magnitude = stage[STAGES-1].x >> (stage[STAGES-1].shift + 3);
+
+  always_ff @(posedge cordic_clk) begin
+    result_q[15:0] <= magnitude[19:15] != '0 ? 16'h7fff : {1'b0, magnitude[14:0]};
+    result_q[31:16] <= stage[STAGES-1].zero ? 16'h0000 : stage[STAGES-1].z[17:2];
+  end
+
   assign result_valid = valid[STAGES];
   assign result_context = context_q[STAGES];
   assign result_destination = destination_q[STAGES];
-  assign result[15:0] = final_rotation.x[18] ? 16'h7fff : {1'b0, final_rotation.x[17:3]};
-  assign result[31:16] = final_rotation.z[17:2];
+  assign result = result_q;
 
 endmodule

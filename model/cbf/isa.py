@@ -33,7 +33,7 @@ REPORT_KINDS = {"HEADER": 0, "SIGLO": 1, "SIGHI": 2, "PHI": 3, "PSI": 4, "PAD": 
 
 # latencies in slots, by CONTEXTS
 LATENCIES = {
-    2: {"alu": 1, "lane": 2, "mem": 2, "rsqrt": 3, "cordic": 5},
+    2: {"alu": 1, "lane": 2, "mem": 2, "rsqrt": 3, "cordic": 6},
     3: {"alu": 1, "lane": 2, "mem": 2, "rsqrt": 2, "cordic": 4},
 }
 # a macro read sees a write issued this many slots before it

@@ -322,7 +322,6 @@ def angles(c, columns, ztokens, done=None):
             last = c.copy(w[l], pred=c.cfg(2, l + 1, last), tie=last)
         last = c.copy(last, space="s")
         reference = c.b.cordic(last)
-        reference = c.sel(c.is_zero(last), c.zero, reference)
         magnitudes = {}
         phases = []
         phase_tokens = []
@@ -375,10 +374,8 @@ def report_column(c, i, tokens):
     for n, l in enumerate(range(i, 7)):
         phi = c.alu("SUB", words[1 + n], reference)
         c.b.report("PHI", phi, p=c.pset(reported, c.cfg(0, l + 1, phi), 0))
-    # a zero pair has a cordic magnitude below one and gives psi zero
     for n, l in enumerate(range(i + 1, 8)):
-        word = words[1 + count + n]
-        psi = c.sel(c.cmp(word, c.const(1), 0), c.zero, word)
+        psi = words[1 + count + n]
         c.b.report("PSI", psi, p=c.pset(reported, c.cfg(0, l, psi), 0))
 
 

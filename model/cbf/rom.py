@@ -7,7 +7,7 @@ ROM_PROGRAM = "svd"
 
 # first input beat to last report beat, the same for every program; the smallest at which the SVD program's
 # schedule keeps its reports in their window (python3 model/check_schedule.py), above the specification's 1,320
-LATENCY = 1830
+LATENCY = 1775
 
 # the exercise program starts this many slots ahead of the report window, which its first reports need
 EXERCISE_LEAD = 40

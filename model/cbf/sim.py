@@ -77,6 +77,9 @@ def rsqrt(re, im, wide=0):
 
 
 def cordic(x, y):
+    zero = (x == 0) & (y == 0)
+    shift = np.minimum(leading_sign_bits(x), leading_sign_bits(y))
+    x, y = x << shift, y << shift
     negative = x < 0
     xx = np.where(negative, -4 * x, 4 * x)
     yy = np.where(negative, -4 * y, 4 * y)
@@ -87,8 +90,8 @@ def cordic(x, y):
         dy = xx >> i
         xx, yy = np.where(up, xx + dx, xx - dx), np.where(up, yy - dy, yy + dy)
         zz = np.where(up, zz + CORDIC_ANGLES[i], zz - CORDIC_ANGLES[i])
-    angle = wrap16((zz >> 2) & 0xFFFF)
-    magnitude = np.minimum(32767, xx >> 3)
+    angle = np.where(zero, 0, wrap16((zz >> 2) & 0xFFFF))
+    magnitude = np.minimum(32767, xx >> (3 + shift))
     return magnitude, angle
 
 

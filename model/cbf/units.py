@@ -101,8 +101,18 @@ def rsqrt(z, wide=False):
 CORDIC_ANGLES = [math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 18) + 0.5) for i in range(16)]
 
 
+def shared_sign_bits(x, y):
+    """Leading bits that both 16-bit parts have equal to their own sign bit, below it."""
+    redundant = ((x ^ (x >> 1)) | (y ^ (y >> 1))) & 0x7FFF
+    return 15 - redundant.bit_length()
+
+
 def cordic(z):
     x, y = parts(z)
+    if x == 0 and y == 0:
+        return word(0, 0)
+    shift = shared_sign_bits(x, y)
+    x, y = x << shift, y << shift
     if x < 0:
         xx, yy, zz = -4 * x, -4 * y, 1 << 17
     else:
@@ -113,7 +123,7 @@ def cordic(z):
         else:
             xx, yy, zz = xx - (yy >> i), yy + (xx >> i), zz - CORDIC_ANGLES[i]
     angle = (zz >> 2) & MASK16
-    magnitude = min(32767, xx >> 3)
+    magnitude = min(32767, xx >> (3 + shift))
     return word(magnitude, angle)
 
 

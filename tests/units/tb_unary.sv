@@ -2,7 +2,7 @@ module tb_unary #(
   parameter string UNIT = "rsqrt"
 );
 
-  localparam int LATENCY = UNIT == "rsqrt" ? 5 : 9;
+  localparam int LATENCY = UNIT == "rsqrt" ? 5 : 11;
   localparam int DEPTH = 65536;
 
   logic clk = 1'b0;
