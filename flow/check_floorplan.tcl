@@ -336,18 +336,17 @@ foreach net {VDD VSS} {
     check "grid $net connected" $ok [expr {$ok ? "shapes, macros and fixed cells" : $message}]
 }
 
-# Both modes' constraints name only what exists. Every endpoint is constrained
-# and every register clocked in the functional mode only, because OpenSTA passes
-# no clock edge through a clock gate whose test enable is held high, as in shift.
-set ok [expr {![catch {read_constraints flow/constraints/cbf_func.sdc} message]}]
-check "constraints func" $ok [expr {$ok ? "every name found" : $message}]
-utl::teeStringBegin
-check_setup -verbose
-set messages [utl::teeStringEnd]
-set warnings [regexp -all -line -inline {^Warning.*$} $messages]
-check "constrained func" [expr {$ok && ![llength $warnings]}] "[llength $warnings] warnings [lindex $warnings 0]"
-set ok [expr {![catch {read_constraints flow/constraints/cbf_shift.sdc} message]}]
-check "constraints shift" $ok [expr {$ok ? "every name found" : $message}]
+# both modes' constraints name only what exists, constrain every endpoint and
+# clock every register
+foreach mode {func shift} {
+    set ok [expr {![catch {read_constraints flow/constraints/cbf_$mode.sdc} message]}]
+    check "constraints $mode" $ok [expr {$ok ? "every name found" : $message}]
+    utl::teeStringBegin
+    check_setup -verbose
+    set messages [utl::teeStringEnd]
+    set warnings [regexp -all -line -inline {^Warning.*$} $messages]
+    check "constrained $mode" [expr {$ok && ![llength $warnings]}] "[llength $warnings] warnings [lindex $warnings 0]"
+}
 
 # layers: the flow's settings and the design against the specification's limits
 set limits [read [open signoff/cbf.limits.toml]]

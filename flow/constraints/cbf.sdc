@@ -6,11 +6,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Shift mode holds the scan enable high, so the flops capture their scan inputs
-# and the clock gates stay open. The functional mode leaves it free, which also
-# times the shift paths and their hold at the functional period.
+# Shift mode holds the scan enable high at the scan flops only, so that they
+# capture their scan inputs. The clock gates share the pin name but are left
+# free, because OpenSTA passes no clock edge through a gate whose test enable is
+# held at a constant. The functional mode leaves the scan enable free, which
+# also times the shift paths and their hold at the functional period.
 if {$shift} {
-    set_case_analysis 1 [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_flops]} {
+        set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
+    }
 }
 
 # on-chip variation

@@ -72,17 +72,19 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# Every endpoint constrained and every register clocked. This holds in the
-# functional mode only, because OpenSTA passes no clock edge through a clock
-# gate whose test enable is held high, as in shift.
-estimate_parasitics -placement
-utl::teeStringBegin
-check_setup -verbose
-set messages [utl::teeStringEnd]
-if {[regexp -line {^Warning.*$} $messages warning]} {
-    error $warning
+# every endpoint constrained and every register clocked, in both modes
+proc check_constrained {mode} {
+    utl::teeStringBegin
+    check_setup -verbose
+    set messages [utl::teeStringEnd]
+    if {[regexp -line {^Warning.*$} $messages warning]} {
+        error "$mode: $warning"
+    }
 }
+estimate_parasitics -placement
+check_constrained func
 report_stage 3_4_detail_place $route_figures
 read_constraints flow/constraints/cbf_shift.sdc
+check_constrained shift
 
 write_db $build/3_4_detail_place.odb
