@@ -2,7 +2,7 @@
 package cbf_program_pkg;
 
     localparam int PROGRAM_SLOTS = 865;
-    localparam int LATENCY = 1775;
+    localparam int LATENCY = 1776;
     localparam int SPACING = 888;
     localparam int HANDOVER_SLOT = 199;
 
