@@ -22,12 +22,11 @@ CODEBOOKS = [(2, 4), (4, 6), (5, 7), (7, 9)]
 # singular values closer than this share of the largest are taken as equal, and their columns of V as one subspace
 CLUSTER = 0.01
 
-# Where V has exact zero entries the angles of the standard are not unique, so the model may take other angles than
-# those of the double-precision V, with other quantization errors. A phi of a zero entry has no value, so only psi
-# is compared where that is the only freedom. Angles exactly on quantizer steps are not compared at all, and neither
-# is the zero channel, of which every vector is a right singular vector.
-PSI_ONLY = {"column of V starting with zero"}
-EXEMPT = {"quantizer edge", "zero channel"}
+# entries and pairs of V below one unit of the Q14 words are zero to the engine
+ZERO = 2.0 ** -14
+
+# an exact angle within four units of the angle word (2^16 a turn) of a quantizer step may go to either side
+EDGE = 2 * math.pi * 4 / 65536
 
 
 class Stream:
@@ -196,22 +195,66 @@ def column_errors(estimate, sigma, v):
     return np.array(errors)
 
 
+def exact_angles(v, got, codebook):
+    """Phi and psi of the standard for the columns v, as reference.givens_angles, except for the angles that v
+    leaves free (the phi of a zero entry, the psi of a zero pair and the phase of a column whose last entry is
+    zero). Those take the index that the engine reported, at the lower end of its step, so that they count with
+    the largest quantization error, and the later angles follow from them. Each column takes its phase from its
+    last entry as the earlier columns leave it, since that entry may be zero in V and not there."""
+    bpsi, bphi = CODEBOOKS[codebook]
+    phi_step, psi_step = 2 * math.pi / (1 << bphi), math.pi / 2 / (1 << bpsi)
+    n, nc = v.shape
+    result = []
+    for i, (got_phi, got_psi) in enumerate(got):
+        entries = v[i:n - 1, i]
+        zero = np.abs(entries) < ZERO
+        if abs(v[n - 1, i]) >= ZERO:
+            v[:, i] *= np.exp(-1j * np.angle(v[n - 1, i]))
+        elif not zero.all():
+            first = np.argmax(~zero)
+            v[:, i] *= np.exp(1j * (got_phi[first] * phi_step - np.angle(entries[first])))
+        phis = np.where(zero, got_phi * phi_step, np.angle(entries))
+        v[i:n - 1, :] *= np.exp(-1j * phis)[:, None]
+        psis = []
+        for k, l in enumerate(range(i + 1, n)):
+            pair = v[i, i].real, v[l, i].real
+            psi = math.atan2(pair[1], pair[0]) if math.hypot(*pair) >= ZERO else got_psi[k] * psi_step
+            psis.append(psi)
+            c, s = math.cos(psi), math.sin(psi)
+            top, row = v[i, :].copy(), v[l, :].copy()
+            v[i, :] = c * top + s * row
+            v[l, :] = -s * top + c * row
+        result.append((phis, np.array(psis)))
+    return result
+
+
+def matched(v, sigma, estimate):
+    """v with the right singular vectors of each repeated singular value in the order of the reported columns
+    nearest to them, since the engine may choose and order those freely."""
+    v = v.copy()
+    for k in range(estimate.shape[1]):
+        candidates = [j for j in range(k, v.shape[1]) if abs(sigma[j] - sigma[k]) <= CLUSTER * sigma[0]]
+        nearest = max(candidates, key=lambda j: abs(np.vdot(v[:, j], estimate[:, k])))
+        v[:, [k, nearest]] = v[:, [nearest, k]]
+    return v
+
+
 def accuracy(stream, outputs, reports, pooled, bad=False):
     """Holds every report to the limits of the model's checks against a double-precision SVD of its channel. The
-    singular values are checked in each report. The angles of a directed channel are checked column by column
-    here, and those of Rayleigh channels go to pooled, to be checked together for each codebook. A report flagged
-    as not converged is exempt, since its sweeps stopped early. bad: swap two rows of every V, which must fail.
+    singular values are checked in each report. The columns of a directed channel are checked one by one here, and
+    those of Rayleigh channels go to pooled, to be checked together for each codebook. A report flagged as not
+    converged is exempt, since its sweeps stopped early. bad: swap two rows of every V, which must fail.
     Returns the counts by kind of check and the failures."""
     failures = []
-    counts = {"directed": 0, "psi only": 0, "Rayleigh": 0, "exempt": 0}
+    counts = {"directed": 0, "Rayleigh": 0, "not converged": 0}
     for first, beats in zip(reports, report_bursts(outputs)):
         header = beats[0]
         nt, nc, codebook = header >> 20 & 0xF, header >> 24 & 0x7, header >> 27 & 0x3
+        if header >> 33 & 1:
+            counts["not converged"] += 1
+            continue
         data = group_data(stream.inputs, first)[:nt]
         kind = stream.kinds.get(tuple(data), "rayleigh")
-        if header >> 33 & 1 or kind in EXEMPT:
-            counts["exempt"] += 1
-            continue
         h = np.array([[complex(*unpack_beat(value)[r]) for value in data] for r in range(4)])
         _, sigma, vh = np.linalg.svd(h, full_matrices=True)
         sigma = np.concatenate([sigma, np.zeros(nt - len(sigma))])
@@ -219,9 +262,10 @@ def accuracy(stream, outputs, reports, pooled, bad=False):
         if bad:
             v = v[[1, 0] + list(range(2, nt))]
         got = [(np.array(phi), np.array(psi)) for phi, psi in api.decode_angles(beats, nt, nc, codebook)]
-        wanted = reference.indices(reference.givens_angles(v[:, :nc].copy()), codebook)
-        errors = column_errors(reference.reconstruct(got, nt, nc, codebook), sigma, v)
-        ideal = column_errors(reference.reconstruct(wanted, nt, nc, codebook), sigma, v)
+        estimate = reference.reconstruct(got, nt, nc, codebook)
+        errors = column_errors(estimate, sigma, v)
+        exact = exact_angles(matched(v, sigma, estimate)[:, :nc], got, codebook)
+        wanted = reference.indices(exact, codebook)
 
         # singular values on the normalized channel's scale, H times 2^(e - 3)
         scale = 2.0 ** ((header >> 29 & 0xF) - 3)
@@ -241,17 +285,17 @@ def accuracy(stream, outputs, reports, pooled, bad=False):
                 off.append(int(np.sum(distance > 1)))
                 total.append(len(got_phi) + len(got_psi))
             error_list.extend(errors)
-            ideal_list.extend(ideal)
+            ideal_list.extend(column_errors(reference.reconstruct(wanted, nt, nc, codebook), sigma, v))
             continue
 
-        if kind in PSI_ONLY:
-            counts["psi only"] += 1
-            worst = max(int(np.max(np.abs(got_psi - want_psi), initial=0))
-                        for (_, got_psi), (_, want_psi) in zip(got, wanted))
-            if worst > 1:
-                failures.append(f"{kind}, Nt {nt} Nc {nc} codebook {codebook}, first beat at {first}: psi indices "
-                                f"{[g[1].tolist() for g in got]} against {[w[1].tolist() for w in wanted]}")
-            continue
+        # an exact angle on a quantizer step may be quantized to either side, so the limit takes the side that
+        # the engine reported there
+        below = reference.indices([(phi - EDGE, psi - EDGE) for phi, psi in exact], codebook)
+        above = reference.indices([(phi + EDGE, psi + EDGE) for phi, psi in exact], codebook)
+        sided = [tuple(np.where((engine == low) | (engine == high), engine, own)
+                       for engine, low, high, own in zip(*column))
+                 for column in zip(got, below, above, wanted)]
+        ideal = column_errors(reference.reconstruct(sided, nt, nc, codebook), sigma, v)
 
         counts["directed"] += 1
         limit = LIMIT_RMS_RATIO * ideal + LIMIT_RMS_FLOOR
@@ -645,6 +689,27 @@ def channels(stream):
     v = np.stack([v1, v2, np.cross(v1, v2)], axis=1).astype(complex)
     for cb in range(4):
         cases.append(("column of V starting with zero", 3, 2, cb, channel_from_v(stream, v, [0.8, 0.4, 0.1], 30000)))
+    # one whose first entry of v1 rounds to zero in Q14
+    cases.append(("column of V starting with zero", 3, 2, 1, np.array([
+        [9705 + 7172j, -4131 - 5381j, -30000 - 26841j],
+        [-3986 + 5571j, 10989 - 16464j, 16514 - 18949j],
+        [-2185 - 5843j, -11311 - 21839j, -17619 - 8805j],
+        [12036 + 8025j, 24972 + 19686j, 9812 + 18630j]])))
+
+    # zero and small entries of V, whose phases and rotations the engine replays on the later columns
+    block = np.zeros((4, 4), dtype=complex)
+    block[:2, :2] = [[12000, 12000], [9000, -9000]]
+    block[2:, 2:] = [[5000, 5000], [2500, -2500]]
+    cases.append(("block-diagonal V", 4, 4, 3, block))
+    pair = np.zeros((4, 7), dtype=complex)
+    pair[0, :3] = [-300 + 301j, -66 - 5j, 17 + 110j]
+    pair[1:, 3:] = [[-158 - 29j, -199 - 405j, -141 - 53j, 362 - 133j],
+                    [291 - 255j, -218 + 20j, -93 + 22j, 449 - 299j],
+                    [-51 - 239j, -170 + 267j, -77 - 112j, -106 - 4j]]
+    cases.append(("nearly zero pair", 7, 4, 3, pair))
+    rows = ["--+++++-", "-+-+-+--", "+-++----", "+---+-+-"]
+    real = np.array([[32767 if sign == "+" else -32768 for sign in row] for row in rows], dtype=complex)
+    cases.append(("full-scale real", 8, 4, 3, real))
 
     # an absent stream, a zero row of V
     q = unitary_columns(stream.np, 3, 3)
