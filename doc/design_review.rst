@@ -175,7 +175,7 @@ Findings of the design work
        least 316) can use the lane slots that the sweeps leave idle. Any
        program of this algorithm on two lanes therefore takes about 680
        slots or more. The second engine moved the sweeps into hardware, and
-       its program (876 slots after the load) is in the ROM at L = 1830; the
+       its program (849 slots after the load) is in the ROM at L = 1,776; the
        gate stays missed (Designs for the latency gate).
      - model schedule check
    * - DW2
@@ -239,7 +239,7 @@ all three miss it.
    * - 2, second engine (run 08)
      - hardware chase, 5 slots a rotation, window 254 slots, 354 lane slots
        claimed
-     - 876
+     - 849
      - lanes: 925 program steps against 860 left by the chase; outside the
        window the bidiagonalization and the angle stage alone need 663 slots
    * - 3, short chain (run 09)
@@ -298,8 +298,8 @@ Findings of the second engine's review
    * - RV5
      - The ROM of the real program was not in the size estimate.
      - medium
-     - ``model/assemble.py`` prints the ROM's size (892 words, 183 driven bits
-       a word, 163,236 bits), and the first synthesis of the second engine
+     - ``model/assemble.py`` prints the ROM's size (865 words, 186 driven bits
+       a word, 160,890 bits), and the first synthesis of the second engine
        gives its cells.
 
 The specification of the second engine (Engine and Reference model) was then
@@ -322,8 +322,8 @@ through an implementation written from the text only.
      - The model and the RTL saturate such a part to 32767; the text now says
        so. ``check_chase.py`` runs both pairs of the finding.
    * - SR2
-     - The program of 892 slots gives one subcarrier every 914 cycles and
-       L = 1830, against 640 and 1,320.
+     - The program of 865 slots gives one subcarrier every 888 cycles and
+       L = 1,776, against 640 and 1,320.
      - high
      - Open: the latency gate is missed by all three designs above, and both
        figures stand in signoff/pending. The bench's sustained run measures
@@ -351,7 +351,7 @@ through an implementation written from the text only.
      - Whether the sequencer keeps state for each context is not stated, and
        windows of two contexts could overlap at a short spacing.
      - medium
-     - The chase keeps its registers for each context. At the spacing of 914
+     - The chase keeps its registers for each context. At the spacing of 888
        cycles the windows of 508 cycles never overlap.
    * - SR7
      - Reset during a chase is not specified.

@@ -159,8 +159,8 @@ its result is visible to operations issued in slot t + latency and later.
      - 3
      - 6
    * - CORDIC
-     - 5
-     - 10
+     - 6
+     - 12
 
 The assembler rejects a program that reads a destination in the slots between
 the issue of a write to it and its visibility, or in which two writes to one
@@ -261,20 +261,34 @@ CORDIC
 ------
 
 Fields ``en``, ``src`` (5 bits), ``dst`` (4 bits), ``pr``. Vectoring of an
-input word z = (x, y) with two guard bits on the data and on the angle:
+input word z = (x, y), two signed 16-bit parts, with two guard bits on the
+data and on the angle:
 
-1. If x < 0, then X = -4x, Y = -4y and Z = 2^17; else X = 4x, Y = 4y and
-   Z = 0.
-2. For i = 0 to 15: if Y >= 0, then X, Y, Z become X + (Y >> i),
+1. If x and y are both zero, the result is angle 0 and magnitude 0, and the
+   steps below do not apply.
+2. n is the number of leading sign bits that x and y share, the smaller of
+   their redundant sign bits (the bits below the sign bit that equal it, 0 to
+   15). Both parts are shifted left by n, which does not change the angle.
+3. If x < 0, then X = -4x, Y = -4y and Z = 2^17; else X = 4x, Y = 4y and
+   Z = 0, with the shifted x and y.
+4. For i = 0 to 15: if Y >= 0, then X, Y, Z become X + (Y >> i),
    Y - (X >> i), Z + a[i]; else X - (Y >> i), Y + (X >> i), Z - a[i]. Both
    new values use the old X and Y, >> is arithmetic, and
    a[i] = floor(atan(2^-i) / (2 pi) * 2^18 + 0.5).
-3. The angle is A = (Z >> 2) mod 2^16, and the magnitude is
-   min(32767, X >> 3), about 0.823 |z|.
+5. The angle is A = (Z >> 2) mod 2^16, and the magnitude is
+   min(32767, X >> (3 + n)), about 0.823 times the magnitude of z.
 
 The result word is (magnitude, A): the magnitude in the real part and A in the
-imaginary part. The angle of (0, 0) is the sum of the table, 18182, and the
-program must not use it.
+imaginary part. The angle 0 of a zero input is the phase that the program
+replays for a zero entry (unit word 1.0) and the identity rotation that it
+replays for a zero pair. The shift keeps the precision of a small input, so
+the angle of an input of a few units, such as (0, 1), is within 2 units of
+its exact angle (2^16 units a turn). The program therefore takes the phase
+reference and every psi from the CORDIC without a select.
+
+The unit has eleven register stages: the operand, the shifted and folded
+values, eight stages of two iterations each (0 and 1 up to 14 and 15), and
+the result with the magnitude shifted back and saturated.
 
 ALU operations
 --------------

@@ -8,8 +8,8 @@ point), finds the right singular vectors of H, and reports the first Nc of them
 as the phi and psi Givens angles of the IEEE 802.11 Compressed Beamforming
 Report, quantized to the configured codebook. The block is placed and routed
 flat in ASAP7 and runs at 960 MHz, three times the 320 MHz channel sample rate.
-It accepts one subcarrier every 914 cycles and gives each report a fixed
-latency of L = 1830 cycles from the subcarrier's first input beat to its last
+It accepts one subcarrier every 888 cycles and gives each report a fixed
+latency of L = 1,776 cycles from the subcarrier's first input beat to its last
 report beat. The targets are 640 and 1,320 cycles, and the SVD program misses
 both (Design review, Designs for the latency gate).
 

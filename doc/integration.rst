@@ -62,7 +62,8 @@ repository.
    * - ``cbf_func.sdc``, ``cbf_shift.sdc``
      - constraints of the functional and the shift mode, written by
        ``write_sdc`` from ``flow/constraints`` on the layout, with every port
-       budget referred to a named register clock pin
+       budget referred to a named register clock pin. Both modes clock every
+       register (Scan).
    * - ``cbf_scan_chains.txt``
      - scan chain order, from the scan input to the scan output
 
@@ -158,12 +159,16 @@ and an open input group ends without a pulse. The sequence number restarts at
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are shifted with
-``scan_en`` held high at up to 100 MHz in the shift mode (``cbf_shift.sdc``),
-with the clock gates open. ``scan_en`` must be low in the functional mode. The
-chains are stitched by location after global placement. The scan flop
-(``SDFHx1``) has only an inverted output, so each flop inverts, and a chain of
-odd length inverts from input to output.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. They are shifted at
+up to 100 MHz with ``scan_en`` high, which also opens the clock gates.
+``scan_en`` must be low in the functional mode. The shift-mode constraints
+(``cbf_shift.sdc``) hold the scan enable at 1 by case analysis only at the SE
+pins of the scan flops, not at the ``scan_en`` port, so the test enables of
+the clock gates stay free and every register behind a clock gate is clocked
+and timed in the shift mode. The flow checks both modes for unconstrained
+endpoints and unclocked registers. The chains are stitched by location after
+global placement. The scan flop (``SDFHx1``) has only an inverted output, so
+each flop inverts, and a chain of odd length inverts from input to output.
 
 .. list-table:: Scan chains (frozen RTL, 8,373 scan flops)
    :header-rows: 1

@@ -4,7 +4,8 @@ Interface
 The block has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Every input is sampled on the rising edge of ``clk`` and every
 output changes only after a rising edge. Cycle numbers in this document count
-rising edges. A beat "at cycle n" is one that is sampled at edge n.
+rising edges. A beat "at cycle n" is one that is sampled at edge n. An
+output at cycle n is the value that follows edge n.
 
 Ports
 -----
@@ -140,10 +141,10 @@ A header beat (``in_valid`` and ``in_header`` high) carries the configuration.
 
 A legal header replaces the whole configuration. It takes effect for groups
 that open after it, and every group keeps the configuration that was in force
-at its first beat. A header with any illegal field changes nothing. It
-increments the illegal-header count, which saturates at 15. The count is
-copied into the context of the next group that completes, at its eighth beat,
-and cleared there, so it is reported by that group's report. After reset the configuration is
+at its first beat. A header with any illegal field leaves the configuration
+unchanged. It increments the illegal-header count, which saturates at 15. The
+count is copied into the context of the next group that completes, at its
+eighth beat, and cleared there, so it is reported by that group's report. After reset the configuration is
 Nt = 8, Nc = 4, codebook 3 and tag 0, and the illegal-header count is 0.
 
 Groups and the drop rule
@@ -153,10 +154,10 @@ Data beats are grouped in eights. A group opens at a data beat when no group
 is open. The beat at which it opens is its first beat, at cycle F. The group
 closes
 
-* after its eighth beat, which makes it complete,
+* after its eighth beat, which makes it complete if it was accepted,
 * at cycle F + 32 if it has fewer than eight beats by then (its window is
   cycles F to F + 31), or
-* at a header beat, which belongs to no group.
+* at a header beat, legal or not, which belongs to no group.
 
 A data beat at cycle F + 32 or later, or after a header, opens the next group.
 Idle cycles inside a window are allowed.
@@ -166,11 +167,11 @@ after reset and wraps.
 
 A group is accepted at its first beat when no group has completed since reset,
 or when F is at least the spacing after the first beat of the last group that
-completed. The spacing is 914 cycles in this release (``SPACING`` of the
+completed. The spacing is 888 cycles in this release (``SPACING`` of the
 program package). It is the larger of 1280 / CONTEXTS and the smallest
 distance at which a context is free again after its program's last slot and
-write-back, so it follows the program's length; at the 892 slots of the SVD
-program a context is busy until about F + 1,828. A group that does not complete never becomes the
+write-back, so it follows the program's length; at the 865 slots of the SVD
+program a context is busy until about F + 1,776. A group that does not complete never becomes the
 reference, so a truncated group cannot cause the next group to be rejected.
 
 A group is dropped when it is rejected at its first beat or when it closes
@@ -200,10 +201,11 @@ Latency and the output stream
 
 A complete group with its first beat at cycle F gives its report on eight
 consecutive cycles, at cycles F + L - 8 to F + L - 1, whatever the data, the
-configuration or the spacing. L is 1830 cycles in this release, the smallest at
-which the SVD program's last report write comes before the output reads it. The
-latency figure of the bench is (cycle of the last report beat) - F + 1, which
-equals L.
+configuration or the spacing. L is 1,776 cycles in this release. The SVD
+program's report writes stay in their window from L = 1,775 on, but at 1,775
+the bench fails because a report is read before its last beats are written.
+This is a known weakness, and its cause has not been found. The latency figure
+of the bench is (cycle of the last report beat) - F + 1, which equals L.
 
 During a report beat ``out_valid`` is high, and ``out_last`` is high at the
 eighth beat only. Between reports ``out_valid`` and ``out_last`` are low and
@@ -268,6 +270,34 @@ psi(i+1,i) to psi(Nt,i) of bpsi bits, in the order of the IEEE 802.11
 Compressed Beamforming Report, each field least significant bit first. The
 largest stream (Nt = 8, Nc = 4, codebook 3) is 352 bits, within the 384 bits of
 beats 2 to 7.
+
+A report whose not-converged bit is clear meets the limits below against a
+double-precision SVD of the normalized channel, taken as the first Nt columns
+of H times 2^(e - 3) without rounding. Each of the Nc reported columns is
+rebuilt from its indices at the reconstruction points (Angle quantization).
+The error of column k is the RMS value over its Nt rows of its component
+outside the span of the right singular vectors that share singular value k,
+that is, whose singular values differ from it by at most 0.01 times the
+largest. Its reference error is the same measure for column k rebuilt from the
+indices of the exact V, in which the angles that V leaves free and the angles
+on a quantizer step take the reported indices (Verification, Accuracy of the
+cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - quantity
+     - limit
+     - where it holds
+   * - singular values 1 to min(4, Nt)
+     - within 0.004 times the largest exact singular value
+     - in every report
+   * - column error
+     - 1.25 times the reference error, plus 0.005
+     - for each column of the directed channels (Verification, Runs), and
+       for Rayleigh channels as the RMS over all their columns at one
+       codebook against the RMS of their reference errors
 
 Angle quantization
 ------------------

@@ -29,15 +29,16 @@ Programs and the ROM
      - slots at CONTEXTS = 2
      - use
    * - ``svd``
-     - 892
-     - in the ROM; the bidiagonalization, the hand-over, V and the angles, at L = 1830 (see State of the SVD
+     - 865
+     - in the ROM; the bidiagonalization, the hand-over, V and the angles, at L = 1,776 (see State of the SVD
        program)
    * - ``exercise``
      - 815
      - unit test of every field, mode and operand source against a scalar interpreter
 
-The SVD program does not meet the latency limit, so the ROM holds it at the smallest latency at which its
-reports stay in their window, as the plan requires for a program that misses the gate.
+The SVD program does not meet the latency limit. For a program that misses the gate the plan asks for the smallest
+latency at which its reports stay in their window, and the ROM holds it one cycle above that (Interface, Latency
+and the output stream).
 
 Hand-over to the sweep sequencer
 --------------------------------
@@ -144,10 +145,15 @@ Special cases
    * - column starting with zero
      - the rotation of (0, y) is (0, 1), so the pivot row value moves down unchanged as the standard requires
    * - zero pair
-     - its CORDIC magnitude is zero, and psi is reported as 0 and the rotation is the identity
+     - the CORDIC gives angle 0 and magnitude 0, so psi is 0, which is the identity rotation (unit word 1.0)
+       that is replayed
+   * - small entry or pair
+     - the CORDIC shifts its input to full scale first, so an entry or a pair of a few units, such as (0, 1),
+       gets the angle of the unit word that is replayed with the precision of a full-scale input
    * - zero entry
-     - phi is the difference of two CORDIC angles, one of them that of the zero word; the entry has no phase,
-       so any phi reconstructs it
+     - the CORDIC gives angle 0, the phase of the unit word 1.0 that is replayed for it, so phi is 0 - A_ref,
+       which is the phase turned on that row of the later columns. Any phi would reconstruct the column of the
+       zero entry itself, but not the later columns. A zero reference entry gives A_ref = 0.
    * - beats k >= Nt
      - ``api.py`` zeroes them before the exponent is found
    * - zero norm, zero pivot
@@ -171,7 +177,7 @@ Checks
    * - ``python3 model/check_liveness.py``
      - pass; the SVD program holds at most 32 register-file words and 16 scalars
    * - ``python3 model/check_schedule.py``
-     - fails; 892 slots at CONTEXTS = 2 (876 after the load against 607), and 916 at 3
+     - fails; 865 slots at CONTEXTS = 2 (849 after the load against 607), and 883 at 3
    * - ``python3 model/check_svd.py``
      - pass in all 28 rows (400 channels each); at codebook 3 at most 1.8% of the indices are more than one step
        off (Nt = 7, limit 2%)
@@ -226,23 +232,23 @@ latencies from the end of the load, and the targets are those of the plan.
      - 250 with the sweeps
      -
    * - V formation and angles
-     - 882
+     - 856
      - 458
-     - 432
+     - 380
      - 141
      - 200
      - 400
    * - header, singular values and padding
-     - 892
+     - 865
      - 0
      - 1
      - 9
      - 10
      - 0
    * - total after the load
-     - 876
+     - 849
      - 925
-     - 535
+     - 483
      - 519
      - 590
      - 1,110
@@ -251,10 +257,10 @@ The lanes rule out the gate for this program. Between the load and the hand-over
 are the microcode's alone, and the window of 254 slots leaves them 607 - 254 = 353 slots, or 706 lane steps. The
 bidiagonalization needs 325 of them and V and the angles 458, so the lane steps outside the window alone need 663
 slots, against 623. Inside the window the chase leaves 154 lane slots, and the columns of Q_R [I; 0] take 140 of
-them; no other work is ready before the return. The critical path (519 slots) fits, and the ALUs (535 operations
+them; no other work is ready before the return. The critical path (519 slots) fits, and the ALUs (483 operations
 against 1,214) do not bind.
 
-The scalars cost the rest. The schedule is 892 slots where the lanes allow 663, because with 16 scalars the
+The scalars cost the rest. The schedule is 865 slots where the lanes allow 663, because with 16 scalars the
 scheduler may look only a little ahead of program order and still leave a scalar for the oldest work: with longer
 look-ahead it fills every scalar with values whose readers each need another one. With 32 scalars and predicates
 the same program takes 826 slots, and with 64 it takes 751.
@@ -267,7 +273,7 @@ a rotation and a product for every row) cost nearly what the replay saves. Its g
 column instead of predicated lane copies saves 29 lane steps, but the CORDIC words then wait in scalars for the
 reference and the schedule grows to 942 slots, so the program keeps the copies.
 
-At CONTEXTS = 3 the same program takes 916 slots (L = 2794 cycles) against 415, with the lanes of a context giving
+At CONTEXTS = 3 the same program takes 883 slots (L = 2,695 cycles) against 415, with the lanes of a context giving
 444 steps after the chase's claims against 925 needed, so three contexts stay out of reach (design review DR8).
 The chase's window and claims are taken unchanged in slots at three contexts.
 
@@ -275,10 +281,10 @@ Microcode ROM
 -------------
 
 ``python3 model/assemble.py`` counts the ROM of the program that it writes. Narrowed to the sub-fields that the SVD
-program drives, each as wide as the largest value it uses, the microword has 183 bits instead of 219 (the
+program drives, each as wide as the largest value it uses, the microword has 186 bits instead of 219 (the
 reciprocal square root, CORDIC, ALU and macro fields lose their predicate selects and the macro addresses their top
-bits), so the ROM of the 892-word program is 163,236 bits. With a table of the distinct values of each unit's
-field and an index in the word it is 106,484 bits. Synthesis keeps only the driven bits, and the ROM takes about
+bits), so the ROM of the 865-word program is 160,890 bits. With a table of the distinct values of each unit's
+field and an index in the word it is 103,311 bits. Synthesis keeps only the driven bits, and the ROM takes about
 7,600 cells, most of the sequencer's 8,489 at the first synthesis of the second engine (Floorplan, Cell count).
 
 The first engine

@@ -72,17 +72,9 @@ Expectation files
        every cycle from C on in which an output is not zero. All other
        cycles expect zero on every output.
 
-The port model reads Interface as follows where the text leaves a choice:
-
-* an output "at cycle n" is the value that follows edge n, so the drop pulse of
-  a group rejected at F is high after edge F + 1 and the report beats follow
-  edges F + L - 8 to F + L - 1,
-* every header beat closes an open group, legal or not,
-* a "group that completes" is an accepted group with eight beats. Only such a
-  group becomes the spacing reference, claims a context and takes the
-  illegal-header count, and a rejected group with eight beats does neither,
-* ``out_data`` is zero in every cycle in which ``out_valid`` is low, the cycle
-  after the first low sample of ``rst_n`` included.
+The port model keeps ``out_data`` at zero in every cycle in which
+``out_valid`` is low, the cycle after the first low sample of ``rst_n``
+included (Interface, Latency and the output stream, and Reset).
 
 Runs
 ----
@@ -130,14 +122,17 @@ of accepted groups and L the latency, ``SPACING`` and ``LATENCY`` of
        offered during reset must be ignored.
      - DR7
    * - ``channels``
-     - 52 groups at spacing S: all components at -32768 (Nt = 8 and 4), at
+     - 57 groups at spacing S: all components at -32768 (Nt = 8 and 4), at
        32767, alternating and random full-scale signs, the zero channel
        (Nt = 8 and 3), single small components, rank 1 at Nt = 2, 5 and 8,
        rank 2 and nearly rank 2 at Nt = 3, a zero first row (all-zero first
        reflector, d1 = 0 for the sweeps), equal singular values at Nt = 2, 4
        and 8, a column of V starting with zero (Nt = 3, Nc = 2) and psi near
-       zero (Nt = 3, Nc = 1) at every codebook, an absent stream (a zero row
-       of V) at every codebook, rows e1, e2, e3 and e1 + e4 at Nt = 4 (Nc = 1
+       zero (Nt = 3, Nc = 1) at every codebook, one more whose first entry
+       of V rounds to zero in Q14, a block-diagonal V (Nt = 4, Nc = 4), a
+       nearly zero pair of V entries (Nt = 7, Nc = 4) and a full-scale real
+       channel (Nt = 8, Nc = 4), an absent stream (a zero row of V) at every
+       codebook, rows e1, e2, e3 and e1 + e4 at Nt = 4 (Nc = 1
        at every codebook and Nc = 4), singular values 1, 0.9 and 0.1 at
        Nt = 3 and 8, a nearly diagonal and a diagonal channel, one channel
        at each Nt from 5 to 8 that the sweeps leave unconverged (status bit
@@ -161,79 +156,53 @@ Accuracy of the cases
 ---------------------
 
 Since the bench can only show that the RTL equals the model, the generator
-also holds every report to the limits of the model's own checks against a
-double-precision SVD of the channel that the block receives (the integer
-samples, with beats past Nt taken as zero). The singular values of each report
-must lie within 0.004 of the largest of the exact ones, on the scale of the
-normalized channel (the tolerance of the model's sweep check). Each reported
-column, rebuilt from its quantized angles, is measured by its RMS distance
-from the right singular vectors that share its singular value (within 1% of
-the largest), which needs no phase reference and stays defined for equal and
-zero singular values. Its limit is 1.25 times the error of quantizing the
-exact V, plus 0.005, as in the model's check.
+also holds every report to the accuracy against a double-precision SVD that
+Interface (Report format) gives.
 
 .. list-table::
    :header-rows: 1
 
    * - channels
-     - how the angles are checked
-   * - directed channels of ``channels``
-     - each column against the limit
-   * - column of V starting with zero
-     - psi indices within one step of those of the exact V, since the phi of
-       a zero entry has no value and changes the later angles
+     - how the report is checked
+   * - directed channels of ``channels`` and ``angles``
+     - singular values, and each column against its limit
    * - Rayleigh channels of every run
-     - RMS column error of all of them for each codebook against the limit.
-       The share of indices more than one step off is printed but not
-       judged, since it needs the sample size of the model's own check.
-   * - quantizer edges (``angles``)
-     - exempt, with their singular values: their angles lie exactly on
-       quantizer steps and their V has zero entries, so the standard's angles
-       are not unique and the model may quantize along other angles than
-       those of the exact V
-   * - zero channel
-     - exempt: every vector is a right singular vector
+     - singular values of each report, and the RMS column error of all of
+       them for each codebook against the limit. The share of indices more
+       than one step off is printed but not judged, since it needs the sample
+       size of the model's own check.
    * - reports with the not-converged bit
-     - exempt, with their singular values: the sweeps stopped before the end
+     - not checked, since the accuracy holds for converged reports only
+
+The channels whose V has zero entries (a column of V starting with zero, the
+quantizer edges of ``angles``, the zero channel and the channels that V
+formation replays zero and small entries on) are judged like the other
+directed channels, on their singular values and on every column. The column
+error is a distance from the singular subspace, so it needs no unique angles.
+The limit is the error of quantizing the exact V with three choices taken
+from the report, because the exact V leaves them free:
+
+- an angle that V leaves free (the phi of a zero entry, the psi of a zero
+  pair and the phase of a column whose last entry is zero, where entries
+  below 2^-14 count as zero) takes the reported index, at the lower end of
+  its step, so that it counts with the largest quantization error, and the
+  later angles follow from it;
+- an exact angle within four units (2^16 a turn) of a quantizer step takes
+  the neighbouring index that the report gives, so one step is allowed for
+  it;
+- the right singular vectors of a repeated singular value are put in the
+  order of the reported columns nearest to them.
 
 ``python3 tests/gen_cases.py --bad-input`` swaps two rows of every exact V
-and writes no file, and the check must then fail. It fails the angles of 34
-of the 40 directed cases that are checked and the Rayleigh channels of all
-four codebooks. On the files of this release
-(``python3 tests/gen_cases.py``) four directed cases fail, and the generator
-ends with ``gen_cases: FAIL`` after writing every file. They are faults of the
-reference model, which the RTL shares, and they stay in the run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - case (``channels``)
-     - reported
-     - exact or limit
-   * - zero first row, Nt = 5, Nc = 4, codebook 3
-     - column errors 0.226, 0.143, 0.317, 0.005
-     - 0.008, 0.009, 0.010, 0.007
-   * - equal singular values, Nt = 4, Nc = 4, codebook 2
-     - singular values 4008, 4008, 2834, 2834
-     - 4008.5, 4008.5, 4008.5, 4008.4
-   * - nearly diagonal (12000, -9000j, 5000 and 2500 + 2500j on the diagonal,
-       other entries within 6), Nt = 6, Nc = 4, codebook 3
-     - singular values 2999, 2134, 1244, 844, column errors 0.005, 0.005,
-       0.018, 0.018
-     - 2999.0, 2250.5, 1249.0, 883.2, limits 0.011, 0.011, 0.010, 0.010
-   * - diagonal 12000, 9000, 5000, 2500 with 6 + 3j at row 3, column 1,
-       Nt = 4, Nc = 4, codebook 3
-     - singular values 3000, 1590, 884, 625
-     - 3000.0, 2250.0, 1250.0, 625.0
-
-In the second and the last case two singular values come out at 1 / sqrt(2)
-of the exact ones.
+and writes no file, and the check must then fail. It fails 12 of the 16
+directed cases of ``angles``, 36 of the 46 of ``channels`` and the Rayleigh
+channels at every codebook.
 
 Results
 -------
 
 ``signoff run signoff/cbf.toml --only lock,design,bench,coverage,mutants``
-on the SVD program (892 slots, S = 914, L = 1,830) passes every run:
+on the SVD program (865 slots, S = 888, L = 1,776) passes every run:
 
 .. list-table::
    :header-rows: 1
@@ -243,28 +212,28 @@ on the SVD program (892 slots, S = 914, L = 1,830) passes every run:
      - reports
      - result
    * - ``workload``
-     - 92,562
+     - 89,934
      - 100
-     - pass, interval 914, latency 1,830 for every report
+     - pass, interval 888, latency 1,776 for every report
    * - ``angles``
-     - 15,586
+     - 15,142
      - 16
      - pass
    * - ``protocol``
-     - 21,270
+     - 20,904
      - 13
      - pass
    * - ``reset``
-     - 58,496
-     - 15
+     - 57,070
+     - 17
      - pass
    * - ``channels``
-     - 49,404
-     - 53
+     - 51,550
+     - 57
      - pass
    * - ``random``
-     - 42,559
-     - 21
+     - 41,894
+     - 22
      - pass
 
 The six runs take about 4 s of simulation together. Coverage is 98.0% of lines
@@ -308,7 +277,7 @@ scalar file, which survived and is argued below with the four survivors of
        one port stuck at 1
      - bank 0 then also takes context 1's writes to word 26, at program slots
        68 to 335. Word 26 is last read at slot 426, and the spacing rule puts
-       the two contexts at least S / 2 = 457 slots apart, so no such write
+       the two contexts at least S / 2 = 444 slots apart, so no such write
        meets a live value
    * - sequencer drain (``cbf_sequencer.sv``): the count that keeps the
        clock gates open after the last slot is never loaded
