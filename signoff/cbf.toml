@@ -83,6 +83,7 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
+input_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
