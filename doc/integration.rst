@@ -170,25 +170,22 @@ endpoints and unclocked registers. The chains are stitched by location after
 global placement. The scan flop (``SDFHx1``) has only an inverted output, so
 each flop inverts, and a chain of odd length inverts from input to output.
 
-.. list-table:: Scan chains (frozen RTL, 8,373 scan flops)
+.. list-table:: Scan chains (8,479 scan flops)
    :header-rows: 1
 
    * - chain
      - flops
      - input to output
-   * - 0, 2, 5
-     - 1,046
-     - not inverting
-   * - 1, 3, 4, 6, 7
-     - 1,047
+   * - 0
+     - 1,059
      - inverting
+   * - 1 to 7
+     - 1,060
+     - not inverting
 
 The order of every chain is in ``cbf_scan_chains.txt``. The lengths are
-those of the frozen RTL's stitch (run 20's placement, and CI's global
-placement of commit ae7acca, which stitched the same lengths). CI's shift
-simulation of that stitched netlist through all eight chains found no wrong
-bit (``check-scan``); run 07's, on the first engine's 6,555 flops, found
-none either.
+those of run 32's stitch, after global placement. CI shifts the stitched
+netlist through all eight chains and compares every bit (``check-scan``).
 
 Power
 -----

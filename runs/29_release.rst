@@ -108,10 +108,15 @@ the LVS shorts of run 28 as open, which sign-off flags once LVS is clean
        (16 ps at the six SRAM clock pins) inserted 108 hold buffers;
        125,607 cells, 53.4 %
    * - detailed route
-     - started 09:41; about 2.5 hours, so it cannot end within this session
+     - started 09:41 and stopped unfinished; the build folder with its
+       databases did not survive, so the run has no routed result
      -
 
 The first start's placement ended at -24.3 ps after its second repair. The
 grid is the only input that differs between the two starts up to here; its
 M5 straps are routing blockages for the global routes on which placement
 repair times the design, and the two placements differ by 6.7 ps.
+
+Run 32 replaces this run: it is a clean ``make signoff`` of the RTL with the
+CORDIC's normalization (commit 648cbf7), which changed the RTL after the
+freeze.

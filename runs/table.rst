@@ -259,7 +259,7 @@ of each run gives its cause and its outcome.
      - 31 (run 25's route; sign-off's routing and LVS checks fail on its 8 shorts)
      - 15,225
    * - :doc:`29_release`
-     - ``make signoff`` from a clean clone of commit 71eb049 (release candidate); global route done, detailed route under way at the end of the session
+     - ``make signoff`` from a clean clone of commit 71eb049 (release candidate); global route done, stopped in its detailed route
      - 125,607 after the global route
      - -8.2 at global route (-31.0 after placement repair)
      - -46 at global route
@@ -285,6 +285,15 @@ of each run gives its cause and its outcome.
      - 0 (run 25)
      - 2, no short; sign-off's LVS clean
      - 15,225
+   * - :doc:`32_angle_mend`
+     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; under way
+     - 120,002 after global placement (112,285 at synthesis)
+     - -416.7 after the scan stitch, before placement repair
+     - -1,024,580 there
+     - -11.4 there
+     - not routed
+     - not routed
+     - 14,589
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

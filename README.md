@@ -12,81 +12,72 @@ whose timing never depends on the data.
 
 ![routed layout of run 28, coloured by unit](runs/units.png)
 
-Run 28, routed (`make picture-units`): register file green, lanes yellow,
+Run 28 (earlier RTL), routed (`make picture-units`): register file green, lanes yellow,
 reciprocal square root cyan, CORDIC magenta, sequencer with the scalar
 file, ALUs and context memories red, capture and normalizer dark green,
 output and packer dark magenta.
 
-**State: not signed off.** The second engine is in the RTL: the QR sweeps run
-in a hardware bulge chase in the sweep sequencer, and the ROM holds the real
-SVD program, so every report is beamforming feedback, compared bit-exactly
-with the reference model by the bench. The program takes 892 slots, so the
-block misses the latency (1,830 cycles against 1,320) and the interval (914
-cycles against 640); three designs have been measured against that gate and
-all miss it (design review, Designs for the latency gate).
+**State: not signed off.** The ROM holds the real SVD program, so every
+report is beamforming feedback, compared bit-exactly with the reference model
+by the bench, and every converged report of the bench's cases is within the
+accuracy that Interface (Report format) gives against a double-precision SVD,
+the channels whose V has zero or small entries included. The program takes
+865 slots, so the block misses the latency (1,776 cycles against 1,320) and
+the interval (888 cycles against 640); three designs have been measured
+against that gate and all miss it (design review, Designs for the latency
+gate).
 
-**RTL freeze: commit 0501c66.** There the bench passes on the SVD program,
-and the placement meets the placement gate at -46.9 ps against -52 ps (run
-20, `make placement-gate`). The outline from that synthesis, 232.47 x 154.98
-um, is fixed in the floorplan stage. Run 21 took that placement through the
-clock tree, routing and extraction: -51.6 ps of setup at SS on 68 endpoints.
-The worst class, the lane operands fed by the chase's and the sequencer's
-long select nets, read 30 to 78 ps worse once extracted, through the vias
-of jogs at nearly every M5 supply strap. Run 25 routes the worst tenth of
-the nets by slack resistance-aware (`GRT_CRITICAL_NETS`), which takes those
-nets to M6 and M7: -20.1 ps on 12 endpoints on the extraction of its first
-routing pass, which leaves 31 router violations (a second pass could not
-end within a session, run 26). Run 28 takes that route through the ECO
-round's Vt swaps, now with every wire kept over the global router's
-update: **setup at SS is met, +0.6 ps** (sign-off). The whole sign-off of
-run 28 passes 22 checks, among them drc, rtl, gatesim, equiv, mutants,
-power and ir; it fails routing and lvs on the 8 shorts among the route's
-31 violations, and the record of figures (still run 22's); hold at FF
-(-1.9 ps at one SRAM write-data input), slew (34 pins at SS) and the
-latency and interval goals are open. Half of the router's violations,
-and its shorts to VDD, were M3 wires at the supply grid's via landings,
-which stood off their tracks; with the landings centred on the tracks, the
-same global route ends at 2 router violations and no short (run 30), and
-sign-off's LVS is clean with setup at +0.8 ps after the ECO round (run
-31). The global-route stage now also repairs hold with more margin at the
-SRAM inputs, and placement repair folds the constant net behind most slew
-pins into tie cells; both take a new placement and route. The release run
-(run 29), a clean `make signoff` of commit 71eb049 with all three, had
-finished its global route (overflow 0, setup -8.2 ps and hold +10.0 ps on
-the estimate) when these figures were written.
+**RTL.** The CORDIC now shifts its input to full scale by the sign bits
+that its two parts share and gives angle 0 for a zero input (commit
+648cbf7), so every phi and psi in the report is the phase or rotation that
+V formation replays on the later columns. This changes the RTL after the
+freeze of commit 0501c66, so the layout figures of runs 20 to 31 are of
+that earlier RTL. The shift-mode constraints now hold the scan enable at
+the scan flops' SE pins only, so every register behind a clock gate is
+clocked in both modes (commit 76c45cc). The outline, 232.47 x 154.98 um,
+stays fixed in the floorplan stage.
+
+**Layout.** Run 32 is a clean `make signoff` of commit e6e97c6, the
+first layout of this RTL; it was still running when these figures were
+written (see its record). Setup at SS is open until such a run shows it
+met: the clean run of the committed flow on the earlier RTL (run 29) read
+-8.2 ps at its global route and was stopped at its detailed route, and the
++0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
+flow does not build (run 30 took run 25's global route and rebuilt its
+supply grid by hand, run 31 routed it at four threads, run 28 signed off
+from a checkout of commit 719ea53 beside another build folder).
 
 ## Targets and results
 
-The layout figures come from runs 28 and 31: run 21's clock tree of the
-frozen RTL (commit 0501c66) with run 25's resistance-aware global route,
-routed with the grid as it was (run 28, scripts of commit 719ea53, whole
-sign-off) and with the via landings on track (runs 30 and 31, commit
-62ffe53, sign-off's timing and LVS). The release run (run 29) replaces
-them once it has ended.
+Layout figures marked "earlier RTL" come from the RTL of commit 0501c66:
+run 28 (run 25's resistance-aware global route and run 21's clock tree,
+whole sign-off) and runs 30 and 31 (the same global route routed with the
+grid's via landings on track, sign-off's timing and LVS). None of these
+routes is built by the committed flow.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| function | the SVD's right singular vectors as Compressed Beamforming Report angles | SVD program in the ROM; every report of six bench runs equal to the model, and every report within the accuracy check of a double-precision SVD | bench (`make bench`), `tests/gen_cases.py` |
-| interval | one subcarrier per 640 cycles | 914 cycles | bench run `workload`; **missed** (`signoff/pending`) |
-| latency | at most 1,320 cycles, equal for every subcarrier | 1,830 for every report | bench, all runs; **missed** (`signoff/pending`) |
-| SVD program | within 607 slots after the load | 876 slots after the load (design 2); 843 in a scheduler study of design 3 | `model/check_schedule.py`, `model/studies/design3.py`; runs 08, 09 |
+| function | the SVD's right singular vectors as Compressed Beamforming Report angles | SVD program in the ROM; every report of six bench runs equal to the model; every converged report within the accuracy of Interface (Report format), 0 failures among 62 directed channels and the Rayleigh channels of every codebook | bench (`make bench`), `tests/gen_cases.py` |
+| interval | one subcarrier per 640 cycles | 888 cycles | bench run `workload`; **missed** (`signoff/pending`) |
+| latency | at most 1,320 cycles, equal for every subcarrier | 1,776 for every report | bench, all runs; **missed** (`signoff/pending`) |
+| SVD program | within 607 slots after the load | 849 slots after the load (design 2); 843 in a scheduler study of design 3 on the earlier program | `model/check_schedule.py`, `model/studies/design3.py`; runs 08, 09 |
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
-| size | about 50,000 cells | 111,642 at the synthesis of 0501c66, of which the chase 22,101, the scalar file 19,003, the lanes 16,248 and the register file 16,155 | synthesis of 0501c66 (run 14); **over** (design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps (TNS -5.18 ns) on the fitted global-route estimate routed as the flow's global-route stage routes, ideal clock with uncertainty, OCV, scan and clock gates; worst family the lanes' result bus into the register file | run 20, `make placement-gate`; **met** (5.1 ps of margin); how well it predicts the routed result is not yet measured on the second engine |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | +0.8 ps (met) on run 30's route (grid's via landings on track) and +0.6 ps on run 25's, each after the ECO round's Vt swaps with every wire kept (5 and 6 swaps); -21.5 and -20.1 ps before the round; -51.6 ps, 68 endpoints, on run 21's route; the ECO rounds that routed nets again among the finished wires ended worse (-66.2 ps run 22, -75.6 ps run 23, -31.6 ps run 26) | sign-off of runs 31 and 28; **met** |
-| hold at FF | 8 ps uncertainty | -2.2 ps at one SRAM write-data input, 1 of 25,585 endpoints (run 31; -1.9 ps run 28); the global-route stage now repairs hold with 8 ps more uncertainty at the SRAM clock pins, which neither route had | sign-off of runs 31 and 28; **open** |
-| slew | 320 ps | 18 pins over at SS (worst 473 ps), 4 at TT, 1 at FF (run 31): 16 on one constant net behind a tie's inverter, which the resizer leaves alone and which placement repair now folds into tie cells (not in that placement), 2 at register-file placement buffers (327 ps); 34 at SS on run 25's route (run 28) | sign-off of runs 31 and 28; **open** |
-| routing, DRC, LVS | clean | with the grid's via landings on track: 2 router violations, no short, and sign-off's LVS clean (runs 30, 31); before: 31 router violations with 8 shorts, routing and lvs failing, drc passing (run 28); global-route overflow 0 (run 25) | router of run 30, sign-off of runs 31 and 28; **open** (2 router violations) |
-| static IR drop | within 3% per rail | 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 (as of run 22) |
-| power | stated | 83.7 mW at the sign-off corner (run 28); run 22's 83.9 mW held 27.3 mW in the six SRAMs (as their Liberty and the configuration state them), 6.7 mW in the clock and 1.0 mW leakage | sign-off of runs 28 and 22 |
-| clock | port skew within 5% of the period | sign-off's clocks check passes (10 of 10); register clock arrivals 211.5 / 249.8 / 275.4 ps (min / mean / max) at SS; SRAM clock pins within -4.4 to +11.1 ps of the registers' mean at FF | sign-off and final stage of run 28 |
-| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), by the rule on the synthesis of 0501c66, fixed in the floorplan stage | run 14 |
-| SLVT share | at most 25% of cells | 8.2% | final stage of run 28, fillers left out (the own check, which counts differently, read 8.96% on run 22) |
-| hold buffers | under 8% of cell area | 1.1% | final stage of run 28, fillers left out |
-| layers | signals M1 to M7, M8 and M9 supply only | no signal wire on M8 or M9 | run 22; run 28's routing check fails on its router violations only |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained and exceptions pass | sign-off of run 28 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run 28: 22 checks pass; routing and lvs fail on the router's shorts, record on figures still run 22's; slack (hold), electrical (slew) and goals open, each in `signoff/pending` | run 28 (`signoff run signoff/cbf.toml` from a checkout of commit 719ea53 with run 26's and 28's build folder) |
+| size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps on the earlier RTL (run 20); not yet measured on this RTL | run 20, `make placement-gate` |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | not yet measured on this RTL (run 32 under way); earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
+| hold at FF | 8 ps uncertainty | not yet measured on this RTL; earlier RTL: -2.2 ps at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
+| slew | 320 ps | not yet measured on this RTL; earlier RTL: 18 pins over at SS (run 31), 16 of them on a constant net that placement repair now folds into tie cells | **open** |
+| routing, DRC, LVS | clean | not yet routed on this RTL; earlier RTL: 2 router violations and no short with the grid's via landings on track, LVS clean (runs 30, 31); 31 violations with 8 shorts before (run 28) | **open** |
+| static IR drop | within 3% per rail | earlier RTL: 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 |
+| power | stated | earlier RTL: 83.7 mW at the sign-off corner, 27.3 mW of it in the six SRAMs | sign-off of runs 28 and 22 |
+| clock | port skew within 5% of the period | earlier RTL: sign-off's clocks check passes (10 of 10) | sign-off of run 28 |
+| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement on this RTL (run 32) | runs 14, 32 |
+| SLVT share | at most 25% of cells | earlier RTL: 8.2% | final stage of run 28 |
+| hold buffers | under 8% of cell area | earlier RTL: 1.1% | final stage of run 28 |
+| layers | signals M1 to M7, M8 and M9 supply only | earlier RTL: no signal wire on M8 or M9 | run 22 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | `signoff run --early` on run 32's stitched database: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, every register clocked in both modes | run 32 |
+| sign-off | SIGNOFF PASS | not yet run on this RTL | |
 
 ## Layout of the repository
 
@@ -142,80 +133,85 @@ Closed:
   unit bench, the engine running the SVD program bit-exactly in the unit and
   top-level benches, coverage 98.0% of lines and 97.7% of branches, mutants
   passing their bars;
-- the rtl check: the cause of its unproved registers (synthesis merged
-  duplicate registers and moved a table's address register into its ROM) was
-  fixed in the RTL, and the check passes on the routed netlists of the
-  frozen RTL (runs 21 and 28);
-- the RTL freeze at commit 0501c66, with the placement gate met at -46.9 ps
-  (run 20) and the outline fixed in the floorplan stage;
-- setup at SS on the frozen RTL, +0.6 and +0.8 ps after extraction (runs
-  28 and 31), and LVS with the grid's via landings on track (run 31);
+- the angles of zero and small V entries: the CORDIC normalizes its input and
+  gives angle 0 at zero, so the reported phi and psi are the ones that V
+  formation replays; the case generator judges every converged report on
+  every column, and fails 7 cases on the model before the mend (the
+  block-diagonal V at 0.49 RMS, the nearly zero pair at 0.37, the full-scale
+  real channel at 0.047) and none after it;
+- the shift-mode constraints, which clock every register: the floorplan
+  check's `constrained shift` passes on run 32's stitched database and
+  fails with the former constraints (5,213 unconstrained endpoints);
+- CI through global placement and the scan stitch, 17.9 to 29.5 minutes on
+  clean clones (the longer ones beside flow runs).
+
+Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
+
+- the rtl check, which passed on the routed netlists of runs 21 and 28;
 - the flow from synthesis to the ECO round, which ran to its end on run 07's
-  routed database (run 11) and on the frozen RTL's (run 22, 1 router
-  violation, sign-off's drc and lvs pass);
-- CI through global placement and the scan stitch, 17.9 to 25.5 minutes on
-  clean clones (the longer ones beside flow runs);
-- hand-off views with a read-back check (`make check-views`), which passes
+  and on run 21's routed databases (runs 11 and 22);
+- LVS with the grid's via landings on track (run 31);
+- hand-off views with a read-back check (`make check-views`), which passed
   on run 28's views.
 
 Open, each with its figure:
 
-- Latency 1,830 cycles against 1,320 and interval 914 cycles against 640: the
-  SVD program takes 892 slots. Three designs miss the gate (876 and 843 slots
+- Setup at SS: not yet measured on this RTL. Run 32, a clean `make
+  signoff` of commit e6e97c6, is the run that gives the figure. On the
+  earlier RTL the clean run of the committed flow read -8.2 ps at its global
+  route (run 29), and the only routes that met setup (+0.6 and +0.8 ps,
+  runs 28 and 31) were built outside the committed flow. The worst class
+  there was the lane operands fed by the chase's and the sequencer's long
+  select nets, which the extraction read 30 to 78 ps worse than the
+  global-route estimate through the vias of jogs at the M5 supply straps
+  (run 21).
+- Latency 1,776 cycles against 1,320 and interval 888 cycles against 640: the
+  SVD program takes 865 slots. Three designs miss the gate (849 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
-  program by about 150 steps is the known way on (design review).
-- The block has 111,642 cells at the synthesis of 0501c66 against about 50,000;
-  the chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Hold at FF: -2.2 ps at one SRAM write-data input (run 31; -1.9 ps in run 28). The
-  global-route estimate read that path 13.3 ps kinder than the extraction
-  (short nets on the layer capacitance fitted to long ones), more than the
-  stage's 10 ps margin. The global-route stage now repairs hold with 8 ps
-  more uncertainty at the six SRAM clock pins (297 buffers on run 25's
-  database, the path at +18.9 ps there); a new route must show it.
-- Routing: run 25's first routing pass leaves 31 router violations (8
-  shorts, most of the rest M3 spacings to the supply at the grid's via
-  landings), so sign-off's routing and lvs checks fail (run 28). A second
-  pass could not end within a session (run 26: two 25-minute iterations
-  over every tile at four threads, then stubborn-tiles iterations at 44.6
-  GB), and routing the violations' nets again in the ECO round left 1,715
-  (run 26). A sparser M5 grid did not speed up the router (run 27). 16 of
-  the 31 were M3 wires against the grid's M3 via landings, which stood off
-  their tracks; the grid now centres them (commit 71eb049). Run 25's
-  global route, routed again with that grid, ends its first pass at 2
-  violations and no short (run 30), against 31 with 8 shorts, and
-  sign-off's LVS is clean on it (run 31).
-  A full route takes about 2.5 hours and 42 GB at eight threads.
-- Slew: 18 pins over the limit at SS on run 30's route (run 31, worst 473
-  ps): 16 on a constant net behind a tie's inverter, which the resizer
-  leaves alone and placement repair now folds into tie cells (a new
-  placement must show it), and 2 at register-file placement buffers (327
-  ps). Run 25's route had 34, 18 of them on a 43-load ROM decode net read
-  1.7 times its estimate (run 28).
-- Setup at SS is met (+0.6 ps, run 28) on a route that still has router
-  violations. The worst class is the lane operands fed by the chase's and
-  the sequencer's long select nets, which the extraction reads 30 to 78 ps
-  worse than the global-route estimate through the vias of jogs at the M5
-  supply straps (run 21); the resistance-aware global route of the worst
-  tenth of the nets (run 25) and six Vt swaps in the ECO round (run 28)
-  closed it. Any other route may land on either side of zero.
-- Mutants: four survivors on commit 0501c66 (the test enable of lane 1's
-  control clock gate, which the lane's unit bench catches, a Z update of the
-  chase at a rotation index that never occurs, a register-file word's write
-  enable whose extra writes are never read, the sequencer's drain), each
-  argued unreachable in Verification.
-- The placement gate is met by 5.1 ps (run 20), less than the spread
-  between one global route and another (runs 18, 19); the second engine's
-  routed result is still to show how well the gate predicts it.
+  program by about 150 steps is the known way on (design review). At
+  L = 1,775, which the assembler accepts, the bench fails (a report is read
+  before its last beats are written); the cause is not found.
+- The block has 112,291 cells at the synthesis of e6e97c6 (99,325 by
+  sign-off's count, against its bar of 75,000 for a plan of 50,000); the
+  chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
+- Hold at FF: -2.2 ps at one SRAM write-data input on the earlier RTL (run
+  31). The global-route estimate read that path 13.3 ps kinder than the
+  extraction, more than the stage's 10 ps margin. The global-route stage now
+  repairs hold with 8 ps more uncertainty at the six SRAM clock pins (297
+  buffers on run 25's database, the path at +18.9 ps there); run 32 carries
+  it.
+- Routing: on the earlier RTL, run 25's global route with the grid's via
+  landings on track ended its first pass at 2 violations and no short
+  (run 30; a V4 cut spacing between two register-file nets and the CORDIC
+  clock root against a VSS via landing), against 31 with 8 shorts with the
+  landings off track (run 28). A full route takes about 2.5 hours and 42 GB
+  at eight threads.
+- Slew: 18 pins over the limit at SS on the earlier RTL (run 31, worst 473
+  ps), 16 on a constant net behind a tie's inverter that placement repair now
+  folds into tie cells, and 2 at register-file placement buffers (327 ps).
+- A clean `make signoff` takes about 8 hours at eight threads: run 29
+  reached its detailed route after 4 hours 10 minutes, and detailed
+  routing, the ECO round, the views and sign-off take about 3.5 hours more.
+- Mutants: four survivors (the test enable of lane 1's control clock gate,
+  which the lane's unit bench catches, a Z update of the chase at a rotation
+  index that never occurs, a register-file word's write enable whose extra
+  writes are never read, the sequencer's drain), each argued unreachable in
+  Verification; the same four survive on this RTL.
+- The placement gate was met by 5.1 ps on the earlier RTL (run 20), less
+  than the spread between one global route and another (runs 18, 19).
 - The ECO stage repairs setup by Vt swaps only, with every wire kept (run
   28). A net that it routes again among the finished wires reads worse
   than before: run 22's new buffers (919 ps of slew), run 23's clock leaves
   (111 ps) and resized driver (669 ps), and run 26's slew buffer all did,
   so slew and hold are not repaired on the routed database by `make
   finish`.
-- The Liberty views leave OCV out; with it the netlist is up to 39.0 ps
+- The Liberty views leave OCV out; with it the netlist was up to 39.0 ps
   worse at the ports than the models (run 28's views). The FF model's
   clock-to-output arcs take each output's earliest arrival, since
   `write_timing_model` writes max delays only; setup at FF through that
   model is up to 18 ps optimistic (Integration notes).
+- The model's own check of directed cases (`model/check_cases.py`) still
+  compares only psi indices for a column of V starting with zero and an
+  absent stream; the case generator judges those channels on every column.
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
