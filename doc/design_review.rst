@@ -115,19 +115,23 @@ Cases of the second review
        negative, 0xFFFD, which an unsigned quantizer reports as nearly 90
        degrees.
      - Already handled: the quantizer was specified signed before the RTL
-       was written, and the SVD program also gives an exact zero pair an
-       angle of 0.
+       was written, and the CORDIC gives a zero pair angle 0 and, since it
+       normalizes its input, every (x, 0) angle 0.
      - model unit check (0xFFFD gives index 0 in every codebook), model case
-       check (absent stream, Nt = 4, every codebook)
+       check (absent stream, Nt = 4, every codebook), the case generator's
+       column check of the absent stream at every codebook
    * - 2
      - The prefix-sum update loses the pivot-row entry when a column of V
        starts with zero or a small value.
-     - Not built into the ROM yet. The SVD program does not divide by the
-       prefix norm: it rotates each later column by the Givens rotations of
-       the earlier ones, and the rotation of (0, y) is (0, 1), so the pivot
-       row's value moves down whole. psi21 = 90 and psi32 = 53.1 degrees come
-       out at every codebook.
-     - model case check (the failing case itself, every codebook)
+     - Handled: the SVD program does not divide by the prefix norm. It
+       rotates each later column by the Givens rotations of the earlier
+       ones, and the rotation of (0, y) is (0, 1), so the pivot row's value
+       moves down whole. psi21 = 90 and psi32 = 53.1 degrees come out at
+       every codebook.
+     - model case check (psi indices of the failing case, every codebook),
+       the case generator's check of every column of the bench's channels
+       of this kind, one of them with a first entry that rounds to zero in
+       Q14
    * - 3
      - Beats beyond Nt were neither ignored nor required to be zero.
      - Fixed: capture forces them to zero before the exponent and the buffer
@@ -138,8 +142,8 @@ Cases of the second review
        next complete group was rejected.
      - Fixed: the spacing is measured from the first beat of the last group
        that completed, and a truncated group leaves it unchanged.
-     - bench run ``reset`` (release at each beat of a group under 640-cycle
-       traffic)
+     - bench run ``reset`` (release at each beat of a group in traffic at
+       spacing S)
 
 Findings of the design work
 ---------------------------
