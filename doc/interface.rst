@@ -201,11 +201,10 @@ Latency and the output stream
 
 A complete group with its first beat at cycle F gives its report on eight
 consecutive cycles, at cycles F + L - 8 to F + L - 1, whatever the data, the
-configuration or the spacing. L is 1,776 cycles in this release. The SVD
-program's report writes stay in their window from L = 1,775 on, but at 1,775
-the bench fails because a report is read before its last beats are written.
-This is a known weakness, and its cause has not been found. The latency figure
-of the bench is (cycle of the last report beat) - F + 1, which equals L.
+configuration or the spacing. L is 1,776 cycles in this release, the smallest
+at which the SVD program's last report write lands a cycle before the output
+reads it. The latency figure of the bench is (cycle of the last report beat) -
+F + 1, which equals L.
 
 During a report beat ``out_valid`` is high, and ``out_last`` is high at the
 eighth beat only. Between reports ``out_valid`` and ``out_last`` are low and

@@ -37,8 +37,8 @@ Programs and the ROM
      - unit test of every field, mode and operand source against a scalar interpreter
 
 The SVD program does not meet the latency limit. For a program that misses the gate the plan asks for the smallest
-latency at which its reports stay in their window, and the ROM holds it one cycle above that (Interface, Latency
-and the output stream).
+latency at which its reports stay in their window, and the ROM holds it at that latency (Interface, Latency and
+the output stream).
 
 Hand-over to the sweep sequencer
 --------------------------------

@@ -24,6 +24,30 @@ A first start at commit f04c1fb (16:39) had L = 1,775, at which the bench
 fails (the output reads a report slot while the engine still writes its last
 beat; every bench run stops on the report buffer's port assertion). It was
 stopped before placement repair, and L was set to 1,776 (commit e6e97c6).
+The assembler's report window let the last report write land in the cycle
+before the output's first read, while the latency rule of
+``model/check_schedule.py`` keeps a cycle clear between them; traced in the
+bench, the last write of a group in context 1 met the first read. The window
+now keeps that cycle too, so the assembler rejects 1,775 and the smallest
+latency it accepts is 1,776; the ROM is unchanged.
+
+Tests of the mend
+-----------------
+
+On the model before the mend (commit 0f0f1c7), the case generator's
+accuracy check fails 7 directed cases, among them the three channels of
+zero and small V entries::
+
+    block-diagonal V, Nt 4 Nc 4 codebook 3: column errors [0.0053, 0.0053, 0.4918, 0.4918] against [0.0116, 0.0116, 0.0128, 0.0147]  FAIL
+    nearly zero pair, Nt 7 Nc 4 codebook 3: column errors [0.0023, 0.0038, 0.3766, 0.2825] against [0.0078, 0.0098, 0.0125, 0.011]  FAIL
+    full-scale real, Nt 8 Nc 4 codebook 3: column errors [0.0034, 0.0239, 0.0247, 0.0473] against [0.0093, 0.0087, 0.0098, 0.0127]  FAIL
+
+and on the mended model it passes (0 failures in every run). The bench's
+``channels`` run, written by the mended model at the old L and S (1,830
+and 914) and run on the RTL of commit 0f0f1c7, stops at its first report,
+the channel of all components -32768, whose angle beats differ::
+
+    mismatch at cycle 1855: valid 1 last 0 drop 0 data fe003a7d12554ca0, expected 1 0 0 00003a7d12554ca0
 
 Stages
 ------

@@ -49,9 +49,9 @@ BEATS = 8
 def report_window(contexts, latency):
     """First and last slot in which a report operation may issue."""
     first = -(-(latency - BEATS - REPORT_SPAN - CAPTURE) // contexts)
-    # the packer writes the report buffer two cycles after the issue, and the write must come before the
-    # output's read burst from F + L - 9
-    last = (latency - BEATS - 1 - CAPTURE - (contexts - 1) - 3) // contexts
+    # the packer writes the report buffer two cycles after the issue, and the write must come a cycle before
+    # the output's read burst from F + L - 9, as model/check_schedule.py counts it
+    last = (latency - BEATS - 1 - CAPTURE - (contexts - 1) - 4) // contexts
     return first, last
 
 

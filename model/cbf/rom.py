@@ -5,9 +5,8 @@ from cbf import exercise, isa, program
 # the program that the ROM holds, and so the program that api.py runs: "exercise" or "svd"
 ROM_PROGRAM = "svd"
 
-# First input beat to last report beat, the same for every program, above the specification's 1,320. The SVD
-# program's schedule keeps its reports in their window from 1,775 (python3 model/check_schedule.py), but at
-# 1,775 (twice the spacing less one) the bench fails: a report is read before its last beats are written.
+# first input beat to last report beat, the same for every program; the smallest at which the SVD program's
+# schedule keeps its reports in their window (python3 model/check_schedule.py), above the specification's 1,320
 LATENCY = 1776
 
 # the exercise program starts this many slots ahead of the report window, which its first reports need

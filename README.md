@@ -168,9 +168,7 @@ Open, each with its figure:
 - Latency 1,776 cycles against 1,320 and interval 888 cycles against 640: the
   SVD program takes 865 slots. Three designs miss the gate (849 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
-  program by about 150 steps is the known way on (design review). At
-  L = 1,775, which the assembler accepts, the bench fails (a report is read
-  before its last beats are written); the cause is not found.
+  program by about 150 steps is the known way on (design review).
 - The block has 112,291 cells at the synthesis of e6e97c6 (99,325 by
   sign-off's count, against its bar of 75,000 for a plan of 50,000); the
   chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
