@@ -63,6 +63,30 @@ Stages
    * - global placement and scan stitch
      - 120,002 cells, utilization 51.5 %, 8 chains of 1,059 and 1,060
        flops (8,479 scan flops; the earlier RTL had 8,373)
+   * - placement repair (17:02 to 17:45)
+     - 121,106 cells, 51.9 %, SLVT 5.7 %; setup -48.3 ps (TNS -47.5 ns) on
+       the placement estimate; 1 tie inverter folded into 15 tie cells
+   * - detailed placement (17:45 to 18:00)
+     - 121,444 cells, 52.1 %, SLVT 7.5 %; setup -74.8 ps on the placement
+       estimate; on fresh global routes -69.9 ps, -41.9 ps after the first
+       repair, -73.0 ps and -65.6 ps (TNS -30.1 ns) after the second (run
+       29: -31.0 ps, TNS -4.7 ns); worst endpoints in the scalar file and the
+       register file, with a CORDIC stage register at -44.9 ps during the
+       second repair
+   * - clock tree (18:00 to 19:05)
+     - 124,122 cells, 52.9 %, SLVT 8.6 %, hold buffers 1.1 % of cell area;
+       setup -61.1 ps (TNS -42.8 ns), hold +9.9 ps at FF on the placement
+       estimate; register clock arrivals 253.8 / 294.2 / 359.2 ps at SS,
+       worst clock pin slew 237.1 ps at a CORDIC stage register; the six SRAM
+       clock pins within -3.6 to +8.2 ps of the registers' mean
+   * - global route (19:05 to 19:38)
+     - overflow 0, routing usage 38.0 %; setup -2.1 ps, TNS -6.0 ps on the
+       global-route estimate (run 29: -8.2 ps, TNS -45.7 ps), hold +10.0
+       ps; 124,911 cells, 53.2 %, SLVT 8.8 %, hold buffers 1.3 % of cell
+       area; worst clock pin slew 132.2 ps; the six SRAM clock pins within
+       -2.7 to +10.1 ps of the registers' mean
+   * - detailed route
+     - started 19:38
 
 Checks on the stitched database
 -------------------------------
@@ -94,6 +118,32 @@ Sign-off's size check on the synthesis::
 
     fail cells: 99325 cells (at most 75000), buffers and ties aside; 50000 planned
 
-Not yet reached when this record was written: placement repair, detailed
-placement, the clock tree, routing, the ECO round, the views and the whole
-sign-off.
+Placement gate
+--------------
+
+``flow/scripts/placement_gate.tcl`` on this run's detailed placement
+(4 threads, in a copy of the build folder) read -75.8 ps against the gate's
+-52 ps (run 20, on the earlier RTL: -46.9 ps)::
+
+    path_family    -75.8 ps   487  u_engine/g_lane.u_lane/g_round_single.u_context_copy/q$_DFF_P_ -> u_engine/u_scalar_file/g_context.words
+    path_family    -55.7 ps  1161  u_engine/g_lane.u_lane/g_round_single.u_context_copy/q$_DFF_P_ -> u_engine/u_regfile/g_bank.words
+    path_family    -54.2 ps    56  u_engine/g_lane.u_lane/g_round_single.u_context_copy/q$_DFF_P_ -> u_engine/u_chase/d$_DFFE_PP_
+    path_family    -23.3 ps    10  u_engine/u_cordic/stage$_DFF_P_ -> u_engine/u_cordic/stage$_DFF_P_
+    path_family    -16.1 ps    10  u_engine/u_cordic/operand_q$_DFF_P_ -> u_engine/u_cordic/stage$_DFF_P_
+
+In the placement the two lanes lie apart (lane 0 at x = 41 to 97 um, lane
+1 at 182 to 224 um, both in the south), with the CORDIC's 10,700 cells
+spread along the south edge between and around them; on the earlier RTL
+they formed one band (run 20). Two global placements with a guide region
+were tried in scratch copies from this run's scan-swap database, at four
+threads: an inclusive region for both lanes (x = 85 to 205 um, y = 20 to 62
+um) put them in one band and read -319.5 ps on the gate's estimate of the
+unrepaired global placement against -352.6 ps for this run's, but -56.5 ps
+after placement repair against this run's -48.3 ps; a region for the CORDIC
+in the south-west corner made global routing fail with congestion. Neither
+went into the flow, and the run went on: its clock tree and global route
+recovered the gap (-2.1 ps at the global route, against run 29's -8.2 ps),
+so the gate overstates what this placement loses.
+
+Not yet reached when this record was written: the end of detailed routing,
+the ECO round, the views and the whole sign-off.

@@ -286,14 +286,14 @@ of each run gives its cause and its outcome.
      - 2, no short; sign-off's LVS clean
      - 15,225
    * - :doc:`32_angle_mend`
-     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; under way
-     - 120,002 after global placement (112,285 at synthesis)
-     - -416.7 after the scan stitch, before placement repair
-     - -1,024,580 there
-     - -11.4 there
+     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; global route done, detailed route under way
+     - 124,911 after the global route
+     - -2.1 at global route (-65.6 after placement repair, -61.1 after the clock tree)
+     - -6.0 at global route
+     - +10.0 at global route
+     - 0
      - not routed
-     - not routed
-     - 14,589
+     - 15,163
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

@@ -38,11 +38,13 @@ clocked in both modes (commit 76c45cc). The outline, 232.47 x 154.98 um,
 stays fixed in the floorplan stage.
 
 **Layout.** Run 32 is a clean `make signoff` of commit e6e97c6, the
-first layout of this RTL; it was still running when these figures were
-written (see its record). Setup at SS is open until such a run shows it
-met: the clean run of the committed flow on the earlier RTL (run 29) read
--8.2 ps at its global route and was stopped at its detailed route, and the
-+0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
+first layout of this RTL. When these figures were written it had finished
+its global route (overflow 0, setup -2.1 ps and TNS -6.0 ps on the
+global-route estimate, hold +10.0 ps) and was in its detailed route (see its
+record). Setup at SS is open until such a run shows it met after
+extraction: the clean run of the committed flow on the earlier RTL (run 29)
+read -8.2 ps at its global route and was stopped at its detailed route, and
+the +0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
 flow does not build (run 30 took run 25's global route and rebuilt its
 supply grid by hand, run 31 routed it at four threads, run 28 signed off
 from a checkout of commit 719ea53 beside another build folder).
@@ -64,9 +66,9 @@ routes is built by the committed flow.
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -46.9 ps on the earlier RTL (run 20); not yet measured on this RTL | run 20, `make placement-gate` |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | not yet measured on this RTL (run 32 under way); earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
-| hold at FF | 8 ps uncertainty | not yet measured on this RTL; earlier RTL: -2.2 ps at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -2.1 ps (TNS -6.0 ps) on the global-route estimate of run 32, the clean `make signoff` of e6e97c6, not yet extracted; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
+| hold at FF | 8 ps uncertainty | +10.0 ps on run 32's global-route estimate, not yet extracted; earlier RTL: -2.2 ps after extraction at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
 | slew | 320 ps | not yet measured on this RTL; earlier RTL: 18 pins over at SS (run 31), 16 of them on a constant net that placement repair now folds into tie cells | **open** |
 | routing, DRC, LVS | clean | not yet routed on this RTL; earlier RTL: 2 router violations and no short with the grid's via landings on track, LVS clean (runs 30, 31); 31 violations with 8 shorts before (run 28) | **open** |
 | static IR drop | within 3% per rail | earlier RTL: 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 |
@@ -156,8 +158,9 @@ Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
 
 Open, each with its figure:
 
-- Setup at SS: not yet measured on this RTL. Run 32, a clean `make
-  signoff` of commit e6e97c6, is the run that gives the figure. On the
+- Setup at SS: -2.1 ps (TNS -6.0 ps) on the global-route estimate of run
+  32, a clean `make signoff` of commit e6e97c6, which is the run that gives
+  the signed-off figure; its extraction and ECO round are still to come. On the
   earlier RTL the clean run of the committed flow read -8.2 ps at its global
   route (run 29), and the only routes that met setup (+0.6 and +0.8 ps,
   runs 28 and 31) were built outside the committed flow. The worst class
