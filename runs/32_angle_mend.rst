@@ -86,7 +86,11 @@ Stages
        area; worst clock pin slew 132.2 ps; the six SRAM clock pins within
        -2.7 to +10.1 ps of the registers' mean
    * - detailed route
-     - started 19:38
+     - started 19:38; at 19:41 the clone was fast-forwarded from e6e97c6 to
+       8d7e832, whose commits change no input of the flow (documents, the
+       cases and their generator, the assembler's report window with the ROM
+       unchanged, the sign-off configuration and the pending list), so that
+       the sign-off at the end of the run reads them
 
 Checks on the stitched database
 -------------------------------
