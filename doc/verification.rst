@@ -249,7 +249,9 @@ commit 0501c66 the bench catches 28 of the 30 and 18 of the 20 (three were
 proved equivalent and replaced, one set aside by sign-off). The draw follows
 the design: on commit 6373d40 it also drew a predicate-bit mutant of the
 scalar file, which survived and is argued below with the four survivors of
-0501c66. None changes anything that a legal input of the block can reach:
+0501c66. On commit 7595b22, with the CORDIC's normalization, the same four
+survive (CI). None changes anything that a legal input of the block can
+reach:
 
 .. list-table::
    :header-rows: 1
