@@ -85,12 +85,24 @@ Stages
        ps; 124,911 cells, 53.2 %, SLVT 8.8 %, hold buffers 1.3 % of cell
        area; worst clock pin slew 132.2 ps; the six SRAM clock pins within
        -2.7 to +10.1 ps of the registers' mean
-   * - detailed route
-     - started 19:38; at 19:41 the clone was fast-forwarded from e6e97c6 to
-       8d7e832, whose commits change no input of the flow (documents, the
-       cases and their generator, the assembler's report window with the ROM
-       unchanged, the sign-off configuration and the pending list), so that
-       the sign-off at the end of the run reads them
+   * - detailed route (19:38 to 21:52)
+     - **0 router violations**, reached in the 9th iteration (87,569,
+       34,841, 32,376, 4,295, 830, 224, 98, 61, 61, 0), 2 h 19 min, peak
+       43.2 GB at eight threads; setup +78.5 ps and hold -22.1 ps on the
+       stage's own estimate. At 19:41 the clone was fast-forwarded from
+       e6e97c6 to 8d7e832, whose commits change no input of the flow
+       (documents, the cases and their generator, the assembler's report
+       window with the ROM unchanged, the sign-off configuration and the
+       pending list), so that the sign-off at the end of the run reads them
+   * - fill and final stage (21:52 to 21:54)
+     - extracted: **setup -35.5 ps, TNS -229.2 ps at SS**, hold -1.8 ps at
+       FF; worst setup path from the sequencer's ``owner`` register through
+       the chase's select chain to lane 1's ``operand_a_q[30]``, with one
+       OA211x2 (RVT) at 173.6 ps; worst hold path from ``in_data[65]`` to
+       ``u_capture/data[65]``; slew up to 408 ps at scalar-file inputs;
+       register clock arrivals 240.6 / 284.9 / 330.3 ps at SS
+   * - ECO round
+     - started 21:54 (Vt swaps with every wire kept)
 
 Checks on the stitched database
 -------------------------------
@@ -149,5 +161,5 @@ went into the flow, and the run went on: its clock tree and global route
 recovered the gap (-2.1 ps at the global route, against run 29's -8.2 ps),
 so the gate overstates what this placement loses.
 
-Not yet reached when this record was written: the end of detailed routing,
-the ECO round, the views and the whole sign-off.
+Not yet reached when this record was written: the end of the ECO round, the
+views and the whole sign-off.

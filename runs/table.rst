@@ -286,13 +286,13 @@ of each run gives its cause and its outcome.
      - 2, no short; sign-off's LVS clean
      - 15,225
    * - :doc:`32_angle_mend`
-     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; global route done, detailed route under way
-     - 124,911 after the global route
-     - -2.1 at global route (-65.6 after placement repair, -61.1 after the clock tree)
-     - -6.0 at global route
-     - +10.0 at global route
+     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; routed and extracted, ECO round under way
+     - 124,911
+     - -35.5 extracted at the final stage (-2.1 at global route)
+     - -229 extracted
+     - -1.8 extracted (an input port to the capture registers)
      - 0
-     - not routed
+     - 0 router violations
      - 15,163
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on

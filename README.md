@@ -38,11 +38,14 @@ clocked in both modes (commit 76c45cc). The outline, 232.47 x 154.98 um,
 stays fixed in the floorplan stage.
 
 **Layout.** Run 32 is a clean `make signoff` of commit e6e97c6, the
-first layout of this RTL. When these figures were written it had finished
-its global route (overflow 0, setup -2.1 ps and TNS -6.0 ps on the
-global-route estimate, hold +10.0 ps) and was in its detailed route (see its
-record). Setup at SS is open until such a run shows it met after
-extraction: the clean run of the committed flow on the earlier RTL (run 29)
+first layout of this RTL. Its detailed route ends with **no router
+violation** (the first route of the committed flow to do so), and the
+extraction of its final stage reads setup -35.5 ps (TNS -229 ps) at SS and
+hold -1.8 ps at FF, against -2.1 ps and +10.0 ps on the global-route
+estimate. When these figures were written its ECO round (Vt swaps with
+every wire kept) was running, and its views and sign-off were still to
+come (see its record). Setup at SS is open until such a run shows it met
+after extraction: the clean run of the committed flow on the earlier RTL (run 29)
 read -8.2 ps at its global route and was stopped at its detailed route, and
 the +0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
 flow does not build (run 30 took run 25's global route and rebuilt its
@@ -67,10 +70,10 @@ routes is built by the committed flow.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -2.1 ps (TNS -6.0 ps) on the global-route estimate of run 32, the clean `make signoff` of e6e97c6, not yet extracted; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
-| hold at FF | 8 ps uncertainty | +10.0 ps on run 32's global-route estimate, not yet extracted; earlier RTL: -2.2 ps after extraction at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
-| slew | 320 ps | not yet measured on this RTL; earlier RTL: 18 pins over at SS (run 31), 16 of them on a constant net that placement repair now folds into tie cells | **open** |
-| routing, DRC, LVS | clean | not yet routed on this RTL; earlier RTL: 2 router violations and no short with the grid's via landings on track, LVS clean (runs 30, 31); 31 violations with 8 shorts before (run 28) | **open** |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.5 ps (TNS -229 ps) extracted at the final stage of run 32, the clean `make signoff` of e6e97c6, before its ECO round (-2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
+| hold at FF | 8 ps uncertainty | -1.8 ps extracted at the final stage of run 32, from `in_data[65]` to its capture register (+10.0 ps on the global-route estimate); earlier RTL: -2.2 ps after extraction at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
+| slew | 320 ps | up to 408 ps at scalar-file inputs at SS on run 32's final stage, before sign-off's count; earlier RTL: 18 pins over at SS (run 31) | **open** |
+| routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's routing, drc and lvs not yet run on it | **open** until sign-off |
 | static IR drop | within 3% per rail | earlier RTL: 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 |
 | power | stated | earlier RTL: 83.7 mW at the sign-off corner, 27.3 mW of it in the six SRAMs | sign-off of runs 28 and 22 |
 | clock | port skew within 5% of the period | earlier RTL: sign-off's clocks check passes (10 of 10) | sign-off of run 28 |
@@ -158,9 +161,12 @@ Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
 
 Open, each with its figure:
 
-- Setup at SS: -2.1 ps (TNS -6.0 ps) on the global-route estimate of run
-  32, a clean `make signoff` of commit e6e97c6, which is the run that gives
-  the signed-off figure; its extraction and ECO round are still to come. On the
+- Setup at SS: -35.5 ps (TNS -229 ps) after extraction at the final stage
+  of run 32, a clean `make signoff` of commit e6e97c6, before its ECO round
+  (-2.1 ps on the global-route estimate). Its worst path runs from the
+  sequencer's `owner` register through the chase's select chain into a lane
+  operand, the class that the extraction also read worse on the earlier
+  RTL. On the
   earlier RTL the clean run of the committed flow read -8.2 ps at its global
   route (run 29), and the only routes that met setup (+0.6 and +0.8 ps,
   runs 28 and 31) were built outside the committed flow. The worst class
@@ -175,21 +181,17 @@ Open, each with its figure:
 - The block has 112,291 cells at the synthesis of e6e97c6 (99,325 by
   sign-off's count, against its bar of 75,000 for a plan of 50,000); the
   chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Hold at FF: -2.2 ps at one SRAM write-data input on the earlier RTL (run
-  31). The global-route estimate read that path 13.3 ps kinder than the
-  extraction, more than the stage's 10 ps margin. The global-route stage now
-  repairs hold with 8 ps more uncertainty at the six SRAM clock pins (297
-  buffers on run 25's database, the path at +18.9 ps there); run 32 carries
-  it.
-- Routing: on the earlier RTL, run 25's global route with the grid's via
-  landings on track ended its first pass at 2 violations and no short
-  (run 30; a V4 cut spacing between two register-file nets and the CORDIC
-  clock root against a VSS via landing), against 31 with 8 shorts with the
-  landings off track (run 28). A full route takes about 2.5 hours and 42 GB
-  at eight threads.
-- Slew: 18 pins over the limit at SS on the earlier RTL (run 31, worst 473
-  ps), 16 on a constant net behind a tie's inverter that placement repair now
-  folds into tie cells, and 2 at register-file placement buffers (327 ps).
+- Hold at FF: -1.8 ps after extraction on run 32, from the input port
+  `in_data[65]` to its capture register; the SRAM write-data input that
+  missed on the earlier RTL (-2.2 ps, run 31) is not the worst path there,
+  with the global-route stage's 8 ps more hold uncertainty at the six SRAM
+  clock pins. The ECO round does not repair hold.
+- Routing: run 32's detailed route ends at 0 router violations in its 9th
+  iteration (2 h 19 min, peak 43.2 GB at eight threads); sign-off's own
+  routing, drc and lvs checks have not yet run on it.
+- Slew: up to 408 ps at scalar-file inputs at SS on run 32's final stage
+  (the limit is 320 ps); the ECO round does not repair slew. On the earlier
+  RTL, 18 pins were over at SS (run 31).
 - A clean `make signoff` takes about 8 hours at eight threads: run 29
   reached its detailed route after 4 hours 10 minutes, and detailed
   routing, the ECO round, the views and sign-off take about 3.5 hours more.
