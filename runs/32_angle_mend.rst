@@ -101,8 +101,16 @@ Stages
        OA211x2 (RVT) at 173.6 ps; worst hold path from ``in_data[65]`` to
        ``u_capture/data[65]``; slew up to 408 ps at scalar-file inputs;
        register clock arrivals 240.6 / 284.9 / 330.3 ps at SS
-   * - ECO round
-     - started 21:54 (Vt swaps with every wire kept)
+   * - ECO round and second final stage (21:54 to 22:10)
+     - 10 cells swapped to another Vt in place, wires kept (the round's own
+       estimate +3.8 ps); extracted at ``7_2_final``: **setup -35.4 ps, TNS
+       -94.9 ps at SS**, hold -1.8 ps at FF. The worst path is unchanged in
+       kind: the sequencer's ``owner`` register, the chase's select chain and
+       a BUFx10 net into an OA211x2 (RVT) of 174.0 ps, then lane 1's
+       ``operand_a_q[16]``; the swaps cannot shorten a gate that slow input
+       slew makes slow
+   * - views and sign-off
+     - started 22:10
 
 Checks on the stitched database
 -------------------------------
@@ -161,5 +169,5 @@ went into the flow, and the run went on: its clock tree and global route
 recovered the gap (-2.1 ps at the global route, against run 29's -8.2 ps),
 so the gate overstates what this placement loses.
 
-Not yet reached when this record was written: the end of the ECO round, the
-views and the whole sign-off.
+Not yet reached when this record was written: the end of the views and the
+whole sign-off.

@@ -286,10 +286,10 @@ of each run gives its cause and its outcome.
      - 2, no short; sign-off's LVS clean
      - 15,225
    * - :doc:`32_angle_mend`
-     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; routed and extracted, ECO round under way
+     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; routed, extracted, ECO round done; views and sign-off under way
      - 124,911
-     - -35.5 extracted at the final stage (-2.1 at global route)
-     - -229 extracted
+     - -35.4 extracted after the ECO round (-35.5 before it, -2.1 at global route)
+     - -95 extracted after the ECO round
      - -1.8 extracted (an input port to the capture registers)
      - 0
      - 0 router violations

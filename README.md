@@ -42,9 +42,11 @@ first layout of this RTL. Its detailed route ends with **no router
 violation** (the first route of the committed flow to do so), and the
 extraction of its final stage reads setup -35.5 ps (TNS -229 ps) at SS and
 hold -1.8 ps at FF, against -2.1 ps and +10.0 ps on the global-route
-estimate. When these figures were written its ECO round (Vt swaps with
-every wire kept) was running, and its views and sign-off were still to
-come (see its record). Setup at SS is open until such a run shows it met
+estimate. Its ECO round swapped 10 cells to another Vt with every wire
+kept: -35.4 ps (TNS -95 ps) after it, the worst path a select net of the
+chase whose slow input slew makes an RVT OA211 take 174 ps. When these
+figures were written its views and sign-off were still to come (see its
+record). Setup at SS is open until such a run shows it met
 after extraction: the clean run of the committed flow on the earlier RTL (run 29)
 read -8.2 ps at its global route and was stopped at its detailed route, and
 the +0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
@@ -70,7 +72,7 @@ routes is built by the committed flow.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.5 ps (TNS -229 ps) extracted at the final stage of run 32, the clean `make signoff` of e6e97c6, before its ECO round (-2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.4 ps (TNS -95 ps) extracted after the ECO round of run 32, the clean `make signoff` of e6e97c6 (-35.5 ps before the round, -2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
 | hold at FF | 8 ps uncertainty | -1.8 ps extracted at the final stage of run 32, from `in_data[65]` to its capture register (+10.0 ps on the global-route estimate); earlier RTL: -2.2 ps after extraction at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
 | slew | 320 ps | up to 408 ps at scalar-file inputs at SS on run 32's final stage, before sign-off's count; earlier RTL: 18 pins over at SS (run 31) | **open** |
 | routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's routing, drc and lvs not yet run on it | **open** until sign-off |
@@ -161,12 +163,14 @@ Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
 
 Open, each with its figure:
 
-- Setup at SS: -35.5 ps (TNS -229 ps) after extraction at the final stage
-  of run 32, a clean `make signoff` of commit e6e97c6, before its ECO round
-  (-2.1 ps on the global-route estimate). Its worst path runs from the
-  sequencer's `owner` register through the chase's select chain into a lane
-  operand, the class that the extraction also read worse on the earlier
-  RTL. On the
+- Setup at SS: -35.4 ps (TNS -95 ps) after extraction and the ECO round of
+  run 32, a clean `make signoff` of commit e6e97c6 (-35.5 ps before the
+  round, -2.1 ps on the global-route estimate). Its worst path runs from
+  the sequencer's `owner` register through the chase's select chain into a
+  lane operand, where a BUFx10 net's slow slew makes an RVT OA211 take 174
+  ps; Vt swaps cannot mend that, and the ECO round repairs nothing else.
+  The extraction read the same class worse than the global-route estimate
+  on the earlier RTL. On the
   earlier RTL the clean run of the committed flow read -8.2 ps at its global
   route (run 29), and the only routes that met setup (+0.6 and +0.8 ps,
   runs 28 and 31) were built outside the committed flow. The worst class
