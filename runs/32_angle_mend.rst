@@ -142,6 +142,17 @@ Sign-off's size check on the synthesis::
 
     fail cells: 99325 cells (at most 75000), buffers and ties aside; 50000 planned
 
+The worst path after extraction
+-------------------------------
+
+The BUFx10 ``u_engine/u_chase/place30017``, a placement-repair buffer on a
+select net of the chase, drives 45 loads over a box of 33.2 x 10.5 um; one
+of them, an OA211x2 (RVT), takes 174.0 ps at SS, which is most of the
+path's 35.4 ps miss. Neither repair stage splits a net by its fanout, and
+the ECO round's Vt swaps keep every wire, so they cannot shorten it. A
+fanout bound for the placement and global-route repairs is the next change
+to try; it is not in this run.
+
 Placement gate
 --------------
 
