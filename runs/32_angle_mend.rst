@@ -110,7 +110,7 @@ Stages
        ``operand_a_q[16]``; the swaps cannot shorten a gate that slow input
        slew makes slow
    * - views and sign-off
-     - started 22:10
+     - views 22:10 to 22:16, then ``signoff run signoff/cbf.toml``
 
 Checks on the stitched database
 -------------------------------
@@ -180,5 +180,25 @@ went into the flow, and the run went on: its clock tree and global route
 recovered the gap (-2.1 ps at the global route, against run 29's -8.2 ps),
 so the gate overstates what this placement loses.
 
-Not yet reached when this record was written: the end of the views and the
-whole sign-off.
+Sign-off
+--------
+
+``signoff run signoff/cbf.toml -j 8 --out build/signoff/cbf`` from the
+run's ``make signoff``, with the lock folder beside the clone (the
+checks that had ended when this record was written)::
+
+    PASS  lock, bench (9 of 9), structure, design, equiv (6 of 6), coverage, placement, grid, mutants, crossings, rtl (7 of 7), gatesim (12 of 12), lvs (7 of 7), power, macros, drc (3 of 3), parasitics, corners (11 of 11), ir, exceptions, constrained (19 of 19), sdc (20 of 20)
+    OPEN  size         fail cells: 99325 cells (at most 75000), buffers and ties aside; 50000 planned
+    OPEN  electrical   fail slew/func/SS: 4 pins over; worst u_engine/u_scalar_file/_30245_/B1 0.4085 ns (at most 0.32)
+                       fail slew/shift/SS: 4 pins over (the same pins)
+    FAIL  slack        35 of 37 items passed
+                       fail pending/hold/*/FF: nothing fails under the pending row cbf:slack:hold/*/FF: remove the row
+                       fail setup/func/SS: -0.03544 ns (at least 0), u_engine/u_sequencer/owner$_DFF_P_/QN to u_engine/g_lane[1].u_lane/operand_a_q[16]$_DFF_P_/D; 7 of 25904 endpoints miss, by 0.09491 ns in all
+    FAIL  clocks       8 of 10 items passed
+                       fail slew/func/TT: 96.294 ps (at most 60), u_engine/u_cordic/stage[0][58]$_DFF_P_/CLK; 2 of 8479 pins over
+                       fail slew/shift/TT: 96.294 ps (at most 60), (the same pins)
+
+Hold passes at every corner in both modes, so the hold row is removed from
+``signoff/pending``; the clock slew at TT is new, on the CORDIC's gated
+tree, which the normalization's stages enlarged, and gets a row of its own.
+The shift mode is timed on every register (25,904 endpoints in each mode).

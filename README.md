@@ -38,21 +38,21 @@ clocked in both modes (commit 76c45cc). The outline, 232.47 x 154.98 um,
 stays fixed in the floorplan stage.
 
 **Layout.** Run 32 is a clean `make signoff` of commit e6e97c6, the
-first layout of this RTL. Its detailed route ends with **no router
-violation** (the first route of the committed flow to do so), and the
-extraction of its final stage reads setup -35.5 ps (TNS -229 ps) at SS and
-hold -1.8 ps at FF, against -2.1 ps and +10.0 ps on the global-route
-estimate. Its ECO round swapped 10 cells to another Vt with every wire
-kept: -35.4 ps (TNS -95 ps) after it, the worst path a select net of the
-chase whose slow input slew makes an RVT OA211 take 174 ps. When these
-figures were written its views and sign-off were still to come (see its
-record). Setup at SS is open until such a run shows it met
-after extraction: the clean run of the committed flow on the earlier RTL (run 29)
-read -8.2 ps at its global route and was stopped at its detailed route, and
-the +0.6 and +0.8 ps of runs 28 and 31 came from routes that the committed
-flow does not build (run 30 took run 25's global route and rebuilt its
-supply grid by hand, run 31 routed it at four threads, run 28 signed off
-from a checkout of commit 719ea53 beside another build folder).
+first layout of this RTL. Its detailed route ends with no router violation,
+and its sign-off (`signoff run signoff/cbf.toml` at the end of the run)
+passes drc, lvs, ir, power, parasitics, corners, sdc, constrained,
+exceptions, rtl, equiv, gatesim, bench, coverage and mutants among others.
+It fails setup at SS by 35.4 ps on 7 of 25,904 endpoints (a select net of
+the chase that a placement buffer drives with 45 loads; the ECO round's Vt
+swaps cannot shorten it), slew at SS on 4 pins (408.5 ps against 320),
+and clock slew at TT on 2 CORDIC stage registers (96.3 ps against 60);
+hold passes at every corner and mode, shift included. Each is in
+`signoff/pending`. Setup at SS stays open until a clean `make signoff`
+shows it met. On the earlier RTL the +0.6 and +0.8 ps of runs 28 and 31
+came from routes that the committed flow does not build (run 30 took run
+25's global route and rebuilt its supply grid by hand, run 31 routed it at
+four threads, run 28 signed off from a checkout of commit 719ea53 beside
+another build folder).
 
 ## Targets and results
 
@@ -72,19 +72,19 @@ routes is built by the committed flow.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.4 ps (TNS -95 ps) extracted after the ECO round of run 32, the clean `make signoff` of e6e97c6 (-35.5 ps before the round, -2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
-| hold at FF | 8 ps uncertainty | -1.8 ps extracted at the final stage of run 32, from `in_data[65]` to its capture register (+10.0 ps on the global-route estimate); earlier RTL: -2.2 ps after extraction at one SRAM write-data input (run 31), before the global-route stage's SRAM hold guard | **open** |
-| slew | 320 ps | up to 408 ps at scalar-file inputs at SS on run 32's final stage, before sign-off's count; earlier RTL: 18 pins over at SS (run 31) | **open** |
-| routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's routing, drc and lvs not yet run on it | **open** until sign-off |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.4 ps on 7 of 25,904 endpoints (TNS -94.9 ps) in the sign-off of run 32, the clean `make signoff` of e6e97c6 (-2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
+| hold at FF | 8 ps uncertainty | met in both modes in the sign-off of run 32 (the flow's own extraction read -1.8 ps at one input port) | sign-off of run 32; **met** |
+| slew | 320 ps | 4 pins over at SS in both modes, worst 408.5 ps at scalar-file inputs; TT and FF within the limit | sign-off of run 32; **open** |
+| routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's drc and lvs pass | sign-off of run 32 |
 | static IR drop | within 3% per rail | earlier RTL: 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 |
 | power | stated | earlier RTL: 83.7 mW at the sign-off corner, 27.3 mW of it in the six SRAMs | sign-off of runs 28 and 22 |
-| clock | port skew within 5% of the period | earlier RTL: sign-off's clocks check passes (10 of 10) | sign-off of run 28 |
+| clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 8 of 10: clock slew 96.3 ps at TT at 2 CORDIC stage registers' clock pins, in both modes | sign-off of run 32; **open** |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement on this RTL (run 32) | runs 14, 32 |
 | SLVT share | at most 25% of cells | earlier RTL: 8.2% | final stage of run 28 |
 | hold buffers | under 8% of cell area | earlier RTL: 1.1% | final stage of run 28 |
 | layers | signals M1 to M7, M8 and M9 supply only | earlier RTL: no signal wire on M8 or M9 | run 22 |
 | port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | `signoff run --early` on run 32's stitched database: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, every register clocked in both modes | run 32 |
-| sign-off | SIGNOFF PASS | not yet run on this RTL | |
+| sign-off | SIGNOFF PASS | not passed: setup at SS, slew at SS and clock slew at TT fail on run 32 (its record gives the checks) | sign-off of run 32 |
 
 ## Layout of the repository
 
@@ -152,32 +152,30 @@ Closed:
 - CI through global placement and the scan stitch, 17.9 to 29.5 minutes on
   clean clones (the longer ones beside flow runs).
 
+Closed on this RTL by run 32, the clean `make signoff` of commit e6e97c6:
+
+- the flow from synthesis through the route (0 router violations), the ECO
+  round and the views;
+- sign-off's drc, lvs, rtl, equiv, gatesim, ir, power, parasitics, corners,
+  sdc, constrained and exceptions, and hold at every corner in both modes.
+
 Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
 
-- the rtl check, which passed on the routed netlists of runs 21 and 28;
-- the flow from synthesis to the ECO round, which ran to its end on run 07's
-  and on run 21's routed databases (runs 11 and 22);
-- LVS with the grid's via landings on track (run 31);
 - hand-off views with a read-back check (`make check-views`), which passed
   on run 28's views.
 
 Open, each with its figure:
 
-- Setup at SS: -35.4 ps (TNS -95 ps) after extraction and the ECO round of
-  run 32, a clean `make signoff` of commit e6e97c6 (-35.5 ps before the
-  round, -2.1 ps on the global-route estimate). Its worst path runs from
-  the sequencer's `owner` register through the chase's select chain into a
-  lane operand, where a BUFx10 net's slow slew makes an RVT OA211 take 174
-  ps; Vt swaps cannot mend that, and the ECO round repairs nothing else.
-  The extraction read the same class worse than the global-route estimate
-  on the earlier RTL. On the
-  earlier RTL the clean run of the committed flow read -8.2 ps at its global
-  route (run 29), and the only routes that met setup (+0.6 and +0.8 ps,
-  runs 28 and 31) were built outside the committed flow. The worst class
-  there was the lane operands fed by the chase's and the sequencer's long
-  select nets, which the extraction read 30 to 78 ps worse than the
-  global-route estimate through the vias of jogs at the M5 supply straps
-  (run 21).
+- Setup at SS: -35.4 ps on 7 of 25,904 endpoints in the sign-off of run 32,
+  a clean `make signoff` of commit e6e97c6 (-2.1 ps on its global-route
+  estimate). Its worst path runs from the sequencer's `owner` register
+  through the chase's select chain into a lane operand, where a placement
+  buffer driving 45 loads makes an RVT OA211 take 174 ps; Vt swaps cannot
+  mend that, and the ECO round repairs nothing else. A fanout bound in the
+  placement and global-route repairs is the next change to try.
+- Clock slew at TT: 96.3 ps against 60 ps at 2 CORDIC stage registers'
+  clock pins (run 32); the normalization added stages to the CORDIC's
+  gated tree.
 - Latency 1,776 cycles against 1,320 and interval 888 cycles against 640: the
   SVD program takes 865 slots. Three designs miss the gate (849 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
@@ -185,17 +183,8 @@ Open, each with its figure:
 - The block has 112,291 cells at the synthesis of e6e97c6 (99,325 by
   sign-off's count, against its bar of 75,000 for a plan of 50,000); the
   chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Hold at FF: -1.8 ps after extraction on run 32, from the input port
-  `in_data[65]` to its capture register; the SRAM write-data input that
-  missed on the earlier RTL (-2.2 ps, run 31) is not the worst path there,
-  with the global-route stage's 8 ps more hold uncertainty at the six SRAM
-  clock pins. The ECO round does not repair hold.
-- Routing: run 32's detailed route ends at 0 router violations in its 9th
-  iteration (2 h 19 min, peak 43.2 GB at eight threads); sign-off's own
-  routing, drc and lvs checks have not yet run on it.
-- Slew: up to 408 ps at scalar-file inputs at SS on run 32's final stage
-  (the limit is 320 ps); the ECO round does not repair slew. On the earlier
-  RTL, 18 pins were over at SS (run 31).
+- Slew: 4 pins over the 320 ps limit at SS, worst 408.5 ps at scalar-file
+  inputs (run 32's sign-off); the ECO round does not repair slew.
 - A clean `make signoff` takes about 8 hours at eight threads: run 29
   reached its detailed route after 4 hours 10 minutes, and detailed
   routing, the ECO round, the views and sign-off take about 3.5 hours more.
