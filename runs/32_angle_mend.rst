@@ -184,21 +184,57 @@ Sign-off
 --------
 
 ``signoff run signoff/cbf.toml -j 8 --out build/signoff/cbf`` from the
-run's ``make signoff``, with the lock folder beside the clone (the
-checks that had ended when this record was written)::
+run's ``make signoff`` (22:16 to 23:20), with the lock folder beside the
+clone and the pending list of commit 8d7e832::
 
-    PASS  lock, bench (9 of 9), structure, design, equiv (6 of 6), coverage, placement, grid, mutants, crossings, rtl (7 of 7), gatesim (12 of 12), lvs (7 of 7), power, macros, drc (3 of 3), parasitics, corners (11 of 11), ir, exceptions, constrained (19 of 19), sdc (20 of 20)
-    OPEN  size         fail cells: 99325 cells (at most 75000), buffers and ties aside; 50000 planned
+    SIGNOFF FAIL cbf (not signed off): 22 passed; failed: routing, slack, clocks; open: size, electrical, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  routing      fail pending/rules/*: nothing fails under the pending row cbf:routing:rules/*: remove the row
+    FAIL  slack        fail pending/hold/*/FF: nothing fails under the pending row cbf:slack:hold/*/FF: remove the row
+                       fail setup/func/SS: -0.03544 ns (at least 0), u_engine/u_sequencer/owner$_DFF_P_/QN to u_engine/g_lane[1].u_lane/operand_a_q[16]$_DFF_P_/D; 7 of 25904 endpoints miss, by 0.09491 ns in all
+    FAIL  clocks       fail slew/func/TT: 96.294 ps (at most 60), u_engine/u_cordic/stage[0][58]$_DFF_P_/CLK; 2 of 8479 pins over
+                       fail slew/shift/TT: 96.294 ps (at most 60), (the same pins)
     OPEN  electrical   fail slew/func/SS: 4 pins over; worst u_engine/u_scalar_file/_30245_/B1 0.4085 ns (at most 0.32)
                        fail slew/shift/SS: 4 pins over (the same pins)
-    FAIL  slack        35 of 37 items passed
-                       fail pending/hold/*/FF: nothing fails under the pending row cbf:slack:hold/*/FF: remove the row
-                       fail setup/func/SS: -0.03544 ns (at least 0), u_engine/u_sequencer/owner$_DFF_P_/QN to u_engine/g_lane[1].u_lane/operand_a_q[16]$_DFF_P_/D; 7 of 25904 endpoints miss, by 0.09491 ns in all
-    FAIL  clocks       8 of 10 items passed
-                       fail slew/func/TT: 96.294 ps (at most 60), u_engine/u_cordic/stage[0][58]$_DFF_P_/CLK; 2 of 8479 pins over
-                       fail slew/shift/TT: 96.294 ps (at most 60), (the same pins)
+    OPEN  size         fail cells: 99325 cells (at most 75000), buffers and ties aside; 50000 planned
+    OPEN  record       run 22's figures in runs/signoff.csv (bench interval and latency, setup slack)
+    OPEN  goals        bench_interval_cycles 888 (at most 640), bench_max_latency_max_cycles 1776 (at most 1320)
+    PASS  lock, bench (9 of 9), structure, design, equiv (6 of 6), coverage, placement, grid, mutants, crossings, rtl (7 of 7), gatesim (12 of 12), lvs (7 of 7), power, macros, drc (3 of 3), parasitics, corners (11 of 11), ir, exceptions, constrained (19 of 19), sdc (20 of 20)
+    figures: ... cell_area_um2=15049 wire_length_um=1.0544e+06 power_mw=83.588 setup_slack_ns=-0.03544 hold_slack_ns=0.001882 timed_endpoints=43479
 
-Hold passes at every corner in both modes, so the hold row is removed from
-``signoff/pending``; the clock slew at TT is new, on the CORDIC's gated
-tree, which the normalization's stages enlarged, and gets a row of its own.
-The shift mode is timed on every register (25,904 endpoints in each mode).
+The routing and hold rows cover nothing on this route (0 router
+violations; hold met), so both are removed from ``signoff/pending``; the
+clock slew at TT is new, on the CORDIC's gated tree, which the
+normalization's stages enlarged, and gets a row of its own. With the
+pending list of main the same figures give SIGNOFF OPEN. The run did not
+write its figures to ``runs/signoff.csv`` (no ``--record``).
+
+The shift mode from sign-off, with the scan enable held at the scan flops
+only (every register clocked; constrained passes in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup/shift
+     - +4.507 ns
+     - +4.623 ns
+     - +4.687 ns
+   * - hold/shift
+     - +18.8 ps
+     - +8.8 ps
+     - +1.9 ps
+   * - output_setup/shift (scan_out)
+     - +4.776 ns
+     - +4.832 ns
+     - +4.863 ns
+   * - output_hold/shift
+     - +100.0 ps
+     - +68.8 ps
+     - +47.4 ps
+
+In the functional mode hold is +1.9 ps at FF (``in_data[65]`` to its
+capture register) and +18.8 ps at SS; setup passes at TT (+143.8 ps) and FF
+(+207.6 ps).

@@ -46,8 +46,10 @@ It fails setup at SS by 35.4 ps on 7 of 25,904 endpoints (a select net of
 the chase that a placement buffer drives with 45 loads; the ECO round's Vt
 swaps cannot shorten it), slew at SS on 4 pins (408.5 ps against 320),
 and clock slew at TT on 2 CORDIC stage registers (96.3 ps against 60);
-hold passes at every corner and mode, shift included. Each is in
-`signoff/pending`. Setup at SS stays open until a clean `make signoff`
+hold passes at every corner and mode (+1.9 ps at FF), and the shift mode,
+now with every register clocked, has +4.51 ns of setup at SS and +1.9 ps
+of hold at FF. Each failure is in `signoff/pending`, with which the run's
+figures give SIGNOFF OPEN. Setup at SS stays open until a clean `make signoff`
 shows it met. On the earlier RTL the +0.6 and +0.8 ps of runs 28 and 31
 came from routes that the committed flow does not build (run 30 took run
 25's global route and rebuilt its supply grid by hand, run 31 routed it at
@@ -73,17 +75,17 @@ routes is built by the committed flow.
 | size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
 | setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.4 ps on 7 of 25,904 endpoints (TNS -94.9 ps) in the sign-off of run 32, the clean `make signoff` of e6e97c6 (-2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
-| hold at FF | 8 ps uncertainty | met in both modes in the sign-off of run 32 (the flow's own extraction read -1.8 ps at one input port) | sign-off of run 32; **met** |
+| hold at FF | 8 ps uncertainty | +1.9 ps at FF in both modes (from `in_data[65]` to its capture register), +18.8 ps at SS | sign-off of run 32; **met** |
 | slew | 320 ps | 4 pins over at SS in both modes, worst 408.5 ps at scalar-file inputs; TT and FF within the limit | sign-off of run 32; **open** |
 | routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's drc and lvs pass | sign-off of run 32 |
-| static IR drop | within 3% per rail | earlier RTL: 1.06% (7.41 mV) on VDD, 1.09% (7.61 mV) on VSS | sign-off of run 28 |
-| power | stated | earlier RTL: 83.7 mW at the sign-off corner, 27.3 mW of it in the six SRAMs | sign-off of runs 28 and 22 |
+| static IR drop | within 3% per rail | sign-off's ir check passes (2 of 2) | sign-off of run 32 |
 | clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 8 of 10: clock slew 96.3 ps at TT at 2 CORDIC stage registers' clock pins, in both modes | sign-off of run 32; **open** |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement on this RTL (run 32) | runs 14, 32 |
 | SLVT share | at most 25% of cells | earlier RTL: 8.2% | final stage of run 28 |
 | hold buffers | under 8% of cell area | earlier RTL: 1.1% | final stage of run 28 |
 | layers | signals M1 to M7, M8 and M9 supply only | earlier RTL: no signal wire on M8 or M9 | run 22 |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | `signoff run --early` on run 32's stitched database: sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, every register clocked in both modes | run 32 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, every register clocked in both modes; shift mode setup +4.51 ns at SS and +4.69 ns at FF, hold +18.8 ps at SS and +1.9 ps at FF | sign-off of run 32 |
+| power | stated | 83.6 mW at the sign-off corner with the workload's activity | sign-off of run 32 |
 | sign-off | SIGNOFF PASS | not passed: setup at SS, slew at SS and clock slew at TT fail on run 32 (its record gives the checks) | sign-off of run 32 |
 
 ## Layout of the repository
