@@ -204,8 +204,9 @@ clone and the pending list of commit 8d7e832::
 The routing and hold rows cover nothing on this route (0 router
 violations; hold met), so both are removed from ``signoff/pending``; the
 clock slew at TT is new, on the CORDIC's gated tree, which the
-normalization's stages enlarged, and gets a row of its own. With the
-pending list of main the same figures give SIGNOFF OPEN. The run did not
+normalization's stages enlarged, and gets a row of its own. Under main's
+pending list every failing item of this run has a row, so the verdict would
+be SIGNOFF OPEN; sign-off was not run again to show it. The run did not
 write its figures to ``runs/signoff.csv`` (no ``--record``).
 
 The shift mode from sign-off, with the scan enable held at the scan flops

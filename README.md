@@ -48,8 +48,9 @@ swaps cannot shorten it), slew at SS on 4 pins (408.5 ps against 320),
 and clock slew at TT on 2 CORDIC stage registers (96.3 ps against 60);
 hold passes at every corner and mode (+1.9 ps at FF), and the shift mode,
 now with every register clocked, has +4.51 ns of setup at SS and +1.9 ps
-of hold at FF. Each failure is in `signoff/pending`, with which the run's
-figures give SIGNOFF OPEN. Setup at SS stays open until a clean `make signoff`
+of hold at FF. Each failure has a row in `signoff/pending`, so the verdict
+would be SIGNOFF OPEN (the run read an older list and gave SIGNOFF FAIL;
+sign-off was not run again). Setup at SS stays open until a clean `make signoff`
 shows it met. On the earlier RTL the +0.6 and +0.8 ps of runs 28 and 31
 came from routes that the committed flow does not build (run 30 took run
 25's global route and rebuilt its supply grid by hand, run 31 routed it at
