@@ -10,9 +10,9 @@ engine: two complex multiply-accumulate lanes, a reciprocal square root unit, a
 CORDIC, two scalar ALUs, a register file and a hardware bulge chase for the QR sweeps, all driven by one fixed program
 whose timing never depends on the data.
 
-![routed layout of run 28, coloured by unit](runs/units.png)
+![routed layout of run 32, coloured by unit](runs/units.png)
 
-Run 28 (earlier RTL), routed (`make picture-units`): register file green, lanes yellow,
+Run 32, routed, after its ECO round (`make picture-units`): register file green, lanes yellow,
 reciprocal square root cyan, CORDIC magenta, sequencer with the scalar
 file, ALUs and context memories red, capture and normalizer dark green,
 output and packer dark magenta.
