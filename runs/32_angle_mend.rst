@@ -239,3 +239,29 @@ only (every register clocked; constrained passes in both modes):
 In the functional mode hold is +1.9 ps at FF (``in_data[65]`` to its
 capture register) and +18.8 ps at SS; setup passes at TT (+143.8 ps) and FF
 (+207.6 ps).
+
+The project's own checks
+------------------------
+
+``make own-checks`` after the sign-off, on ``7_2_final`` and its views::
+
+    CHECK scan_shift 0 0 PASS
+    CHECK four_state - 0 FAIL
+    CHECK vt_share 9.13 25.0 PASS
+    CHECK hold_buffers 1.31 8.0 PASS
+    CHECK outline_aspect 1.5000 1.485..1.515 PASS
+    CHECK outline_utilization 47.97 47..49 PASS
+    CHECK port_clock 9.3 52.1 PASS
+    CHECK clock_slew_func - none PASS
+    CHECK clock_slew_shift - none PASS
+    CHECK views_layout 0 0 PASS
+    CHECK views_func 0 0 PASS
+    CHECK views_shift 0 0 PASS
+
+The four-state check could not run: Icarus 13 asserted in its elaboration
+(``elab_expr.cc``) at the CORDIC's member select of an element of its stage
+array. Commit 3894f9a reads the last stage through a plain struct, with the
+same logic; on that text the check builds and passes (0 unknown outputs or
+control signals after reset), and the unit benches and ``make bench`` pass.
+This run's layout is of the text before it. ``views_model`` and the
+own checks' bad-input runs were still running when this record was written.

@@ -162,10 +162,11 @@ Closed on this RTL by run 32, the clean `make signoff` of commit e6e97c6:
 - sign-off's drc, lvs, rtl, equiv, gatesim, ir, power, parasitics, corners,
   sdc, constrained and exceptions, and hold at every corner in both modes.
 
-Closed on the earlier RTL (commit 0501c66), to be shown again on this one:
+Also on run 32:
 
-- hand-off views with a read-back check (`make check-views`), which passed
-  on run 28's views.
+- hand-off views with a read-back check: views_layout, views_func and
+  views_shift pass on run 32's views (views_model was still running when
+  this was written).
 
 Open, each with its figure:
 
@@ -212,5 +213,9 @@ Open, each with its figure:
 - The model's own check of directed cases (`model/check_cases.py`) still
   compares only psi indices for a column of V starting with zero and an
   absent stream; the case generator judges those channels on every column.
+- The four-state check (`checks/four_state`, Icarus) could not build run
+  32's RTL (an assertion in Icarus's elaboration at the CORDIC's stage
+  array); commit 3894f9a rewrites that select with the same logic, and the
+  check passes on it, but run 32's layout is of the text before it.
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
