@@ -157,16 +157,14 @@ module cbf_cordic #(
   end
 
   // x is never negative after the fold
-  rotation_t   last_stage;
   logic [19:0] magnitude;
   logic [31:0] result_q;
 
-  assign last_stage = stage[STAGES-1];
-  assign magnitude = last_stage.x >> (last_stage.shift + 3);
+  assign magnitude = stage[STAGES-1].x >> (stage[STAGES-1].shift + 3);
 
   always_ff @(posedge cordic_clk) begin
     result_q[15:0] <= magnitude[19:15] != '0 ? 16'h7fff : {1'b0, magnitude[14:0]};
-    result_q[31:16] <= last_stage.zero ? 16'h0000 : last_stage.z[17:2];
+    result_q[31:16] <= stage[STAGES-1].zero ? 16'h0000 : stage[STAGES-1].z[17:2];
   end
 
   assign result_valid = valid[STAGES];
