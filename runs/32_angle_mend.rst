@@ -260,8 +260,9 @@ The project's own checks
 
 The four-state check could not run: Icarus 13 asserted in its elaboration
 (``elab_expr.cc``) at the CORDIC's member select of an element of its stage
-array. Commit 3894f9a reads the last stage through a plain struct, with the
-same logic; on that text the check builds and passes (0 unknown outputs or
-control signals after reset), and the unit benches and ``make bench`` pass.
-This run's layout is of the text before it. ``views_model`` and the
+array. Reading the last stage through a plain struct (commit 3894f9a) let
+the check build and pass (0 unknown outputs or control signals after
+reset), but CI's floorplan stage then found the synthesis too large for the
+fixed outline (a die of 233.28 x 155.52 um needed), so it was reverted and
+the check stays failing on this RTL. ``views_model`` and the
 own checks' bad-input runs were still running when this record was written.

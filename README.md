@@ -213,9 +213,11 @@ Open, each with its figure:
 - The model's own check of directed cases (`model/check_cases.py`) still
   compares only psi indices for a column of V starting with zero and an
   absent stream; the case generator judges those channels on every column.
-- The four-state check (`checks/four_state`, Icarus) could not build run
-  32's RTL (an assertion in Icarus's elaboration at the CORDIC's stage
-  array); commit 3894f9a rewrites that select with the same logic, and the
-  check passes on it, but run 32's layout is of the text before it.
+- The four-state check (`checks/four_state`, Icarus) cannot build this RTL:
+  Icarus 13 asserts in its elaboration at the CORDIC's member select of an
+  element of its stage array. Reading the last stage through a plain struct
+  let the check build and pass (0 unknowns), but it grew the synthesis past
+  the fixed outline in CI's floorplan stage, so it was reverted; the check
+  fails (a listed miss).
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
