@@ -160,11 +160,20 @@ module cbf_cordic #(
   logic [19:0] magnitude;
   logic [31:0] result_q;
 
-  assign magnitude = stage[STAGES-1].x >> (stage[STAGES-1].shift + 3);
+  // the magnitude scaled back by the normalization's shift, and the angle
+  function automatic logic [19:0] scaled_magnitude(input rotation_t value);
+    scaled_magnitude = value.x >> (value.shift + 3);
+  endfunction
+
+  function automatic logic [15:0] final_angle(input rotation_t value);
+    final_angle = value.zero ? 16'h0000 : value.z[17:2];
+  endfunction
+
+  assign magnitude = scaled_magnitude(stage[STAGES-1]);
 
   always_ff @(posedge cordic_clk) begin
     result_q[15:0] <= magnitude[19:15] != '0 ? 16'h7fff : {1'b0, magnitude[14:0]};
-    result_q[31:16] <= stage[STAGES-1].zero ? 16'h0000 : stage[STAGES-1].z[17:2];
+    result_q[31:16] <= final_angle(stage[STAGES-1]);
   end
 
   assign result_valid = valid[STAGES];
