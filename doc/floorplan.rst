@@ -483,8 +483,17 @@ Clock tree and routing
        corners
    * - ECO
      - ``7_1_eco.tcl``
-     - repair on the routed database's own extraction, only new and resized
-       cells legalized, only their nets routed again
+     - setup repair by Vt swaps on the routed database's own extraction;
+       a swapped cell keeps its footprint, so every wire stays
+   * - mending
+     - ``7_3_mend.tcl``
+     - on the ECO round's extraction: a leaf buffer beside each register
+       whose clock pin is over 50 ps on the typical estimate, the largest
+       drive of its function and Vt for each driver of a pin over the slew
+       limit at SS, and a split of each net of 24 loads or more on a failing
+       setup path (its loads nearer the failing ones than the driver move
+       behind a new buffer); only new and resized cells legalized, only their
+       nets routed again (``7_1_eco_route.tcl``)
 
 The clock tree and global-route stages repair a fifth of the failing
 endpoints because a repair of all of them ran for over an hour on the second

@@ -2,7 +2,7 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/drt_retry.tcl flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
 VIEWS = $(FLOW_BUILD)/views
 
-.PHONY: cts route finish eco eco2 views gds
+.PHONY: cts route finish eco mend views gds
 
 # clock tree
 cts: $(FLOW_BUILD)/4_1_cts.odb
@@ -20,7 +20,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scri
 	$(call flow_stage,5_2_detail_route)
 
 # fill, the routed database's files, the ECO and the final files
-finish: $(FLOW_BUILD)/7_2_final.gds
+finish: $(FLOW_BUILD)/7_4_final.gds
 
 $(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,6_1_fill)
@@ -61,17 +61,24 @@ $(FLOW_BUILD)/7_2_final.odb: $(FLOW_BUILD)/7_1_eco.odb flow/scripts/6_2_final.tc
 
 $(FLOW_BUILD)/7_2_final.def $(FLOW_BUILD)/7_2_final.v $(FLOW_BUILD)/7_2_final.sdc $(FLOW_BUILD)/7_2_final.spef: $(FLOW_BUILD)/7_2_final.odb
 
-# A second ECO round, on the first round's final database and its
-# extraction: Vt swaps only, so that no wire changes and the repair is timed
-# on the extraction itself (run 22)
-eco2: $(FLOW_BUILD)/7_4_final.odb
+# The mending round (flow/scripts/7_3_mend.tcl) on the ECO round's final
+# database and its extraction: a leaf buffer for each register clock pin over
+# the typical-corner slew aim, the largest drive for each driver of a pin over
+# the slew limit, and a split of each net of many loads on a failing setup
+# path. Only the nets on the changed cells are routed again.
+mend: $(FLOW_BUILD)/7_4_final.odb
 
-$(FLOW_BUILD)/7_3_eco.odb: $(FLOW_BUILD)/7_2_final.odb flow/scripts/7_1_eco.tcl flow/scripts/7_1_eco_route.tcl $(BACKEND_SHELL_SCRIPTS)
-	$(call eco_round,7_3_eco,7_2_final,7_1_eco_route_drc.rpt,vt)
-
-$(FLOW_BUILD)/7_4_final.odb: $(FLOW_BUILD)/7_3_eco.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+$(FLOW_BUILD)/7_3_mend.odb: $(FLOW_BUILD)/7_2_final.odb flow/scripts/7_3_mend.tcl flow/scripts/7_1_eco_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)
-	FINAL_SOURCE=7_3_eco FINAL_NAME=7_4_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_4_final.log 2>&1 || \
+	$(FLOW_OPENROAD) flow/scripts/7_3_mend.tcl > $(FLOW_LOGS)/7_3_mend.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/7_3_mend.log; exit 1)
+	ECO_NAME=7_3_mend $(FLOW_OPENROAD) flow/scripts/7_1_eco_route.tcl > $(FLOW_LOGS)/7_3_mend_route.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/7_3_mend_route.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/7_3_mend.txt
+
+$(FLOW_BUILD)/7_4_final.odb: $(FLOW_BUILD)/7_3_mend.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+	@mkdir -p $(FLOW_LOGS)
+	FINAL_SOURCE=7_3_mend FINAL_NAME=7_4_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_4_final.log 2>&1 || \
 		(tail -n 20 $(FLOW_LOGS)/7_4_final.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/7_4_final.txt
 
@@ -111,7 +118,7 @@ define stream_gds
 		(tail -n 20 $(FLOW_LOGS)/$(1)_gds.log; exit 1)
 endef
 
-gds: $(FLOW_BUILD)/7_2_final.gds
+gds: $(FLOW_BUILD)/7_4_final.gds
 
 $(FLOW_BUILD)/7_2_final.gds: $(FLOW_BUILD)/7_2_final.odb $(FLOW_BUILD)/objects/cbf.lyt
 	$(call stream_gds,7_2_final)
@@ -124,7 +131,7 @@ $(FLOW_BUILD)/6_2_final.gds: $(FLOW_BUILD)/6_2_final.odb $(FLOW_BUILD)/objects/c
 # (make views VIEW_SOURCE=6_2_final). Each Liberty view is written in a
 # session that loads only its own corner, and the shift constraints in a third.
 # The kit has one set of extraction rules, so both corners take the one SPEF.
-VIEW_SOURCE ?= 7_2_final
+VIEW_SOURCE ?= 7_4_final
 
 views: $(VIEWS)/cbf.gds
 
