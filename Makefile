@@ -79,7 +79,7 @@ picture: $(PLACED_ODB)
 	convert build/cbf/placed_full.png -resize 600x -colors 16 runs/placed.png
 
 # routed picture coloured by unit (flow/scripts/picture_units_view.tcl gives the colours)
-ROUTED_ODB ?= build/cbf/7_4_final.odb
+ROUTED_ODB ?= build/cbf/7_6_final.odb
 
 picture-units: $(ROUTED_ODB)
 	PICTURE_DB=$(ROUTED_ODB) PICTURE_PNG=build/cbf/units_full.png QT_QPA_PLATFORM=offscreen \

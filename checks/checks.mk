@@ -1,4 +1,4 @@
-CHECKS_DB          ?= build/cbf/7_4_final.odb
+CHECKS_DB          ?= build/cbf/7_6_final.odb
 SCAN_DB            ?= $(CHECKS_DB)
 SCAN_CHAINS        ?= $(dir $(SCAN_DB))scan_chains.txt
 VT_DB              ?= $(CHECKS_DB)

@@ -494,6 +494,12 @@ Clock tree and routing
        setup path (its loads nearer the failing ones than the driver move
        behind a new buffer); only new and resized cells legalized, only their
        nets routed again (``7_1_eco_route.tcl``)
+   * - hold by Vt
+     - ``7_5_hold_vt.tcl``
+     - on the mended database's extraction, for each endpoint missing hold
+       at FF: its register's leaf buffer and that leaf's parent to SLVT, its
+       launching register to RVT, then the parent's parent to SLVT; every
+       wire kept
 
 The clock tree and global-route stages repair a fifth of the failing
 endpoints because a repair of all of them ran for over an hour on the second

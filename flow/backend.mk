@@ -2,7 +2,7 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/drt_retry.tcl flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
 VIEWS = $(FLOW_BUILD)/views
 
-.PHONY: cts route finish eco mend views gds
+.PHONY: cts route finish eco mend hold-vt views gds
 
 # clock tree
 cts: $(FLOW_BUILD)/4_1_cts.odb
@@ -20,7 +20,7 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scri
 	$(call flow_stage,5_2_detail_route)
 
 # fill, the routed database's files, the ECO and the final files
-finish: $(FLOW_BUILD)/7_4_final.gds
+finish: $(FLOW_BUILD)/7_6_final.gds
 
 $(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,6_1_fill)
@@ -87,6 +87,26 @@ $(FLOW_BUILD)/7_4_final.def $(FLOW_BUILD)/7_4_final.v $(FLOW_BUILD)/7_4_final.sd
 $(FLOW_BUILD)/7_4_final.gds: $(FLOW_BUILD)/7_4_final.odb $(FLOW_BUILD)/objects/cbf.lyt
 	$(call stream_gds,7_4_final)
 
+# Hold by Vt swaps on the mended database and its extraction
+# (flow/scripts/7_5_hold_vt.tcl): for each endpoint that misses hold at FF, its
+# register's leaf buffer and that leaf's parent to SLVT, then its launching
+# register to RVT, then the parent's parent to SLVT. No wire changes.
+hold-vt: $(FLOW_BUILD)/7_6_final.odb
+
+$(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold_vt.tcl $(BACKEND_SHELL_SCRIPTS)
+	$(call flow_stage,7_5_hold_vt)
+
+$(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_hold_vt.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+	@mkdir -p $(FLOW_LOGS)
+	FINAL_SOURCE=7_5_hold_vt FINAL_NAME=7_6_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_6_final.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/7_6_final.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/7_6_final.txt
+
+$(FLOW_BUILD)/7_6_final.def $(FLOW_BUILD)/7_6_final.v $(FLOW_BUILD)/7_6_final.sdc $(FLOW_BUILD)/7_6_final.spef: $(FLOW_BUILD)/7_6_final.odb
+
+$(FLOW_BUILD)/7_6_final.gds: $(FLOW_BUILD)/7_6_final.odb $(FLOW_BUILD)/objects/cbf.lyt
+	$(call stream_gds,7_6_final)
+
 # KLayout reads the LEF paths of its technology file relative to the DEF's
 # folder, so the file is made for that folder. Streamed with a file made for
 # another folder, the GDS loses its vias with a warning only.
@@ -118,7 +138,7 @@ define stream_gds
 		(tail -n 20 $(FLOW_LOGS)/$(1)_gds.log; exit 1)
 endef
 
-gds: $(FLOW_BUILD)/7_4_final.gds
+gds: $(FLOW_BUILD)/7_6_final.gds
 
 $(FLOW_BUILD)/7_2_final.gds: $(FLOW_BUILD)/7_2_final.odb $(FLOW_BUILD)/objects/cbf.lyt
 	$(call stream_gds,7_2_final)
@@ -131,7 +151,7 @@ $(FLOW_BUILD)/6_2_final.gds: $(FLOW_BUILD)/6_2_final.odb $(FLOW_BUILD)/objects/c
 # (make views VIEW_SOURCE=6_2_final). Each Liberty view is written in a
 # session that loads only its own corner, and the shift constraints in a third.
 # The kit has one set of extraction rules, so both corners take the one SPEF.
-VIEW_SOURCE ?= 7_4_final
+VIEW_SOURCE ?= 7_6_final
 
 views: $(VIEWS)/cbf.gds
 

@@ -4,10 +4,10 @@ design = "design.json"
 # 86,000 cells flat: every tool gets three times its usual time
 patience = 3
 
-# the final database after the ECO and mending rounds; -D final=6_2_final judges the routed one
+# the final database after the ECO, mending and hold rounds; -D final=6_2_final judges the routed one
 # before it
 [vars]
-final = "7_4_final"
+final = "7_6_final"
 
 [files]
 synth = "build/cbf/1_synth.v"

@@ -123,11 +123,12 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make place` | synthesis through detailed placement in `build/cbf/` |
 | `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
 | `make cts`, `make route` | the clock tree; global and detailed routing |
-| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) and the final database `7_4_final` with its GDS |
+| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`) and the final database `7_6_final` with its GDS |
 | `make mend` | the mending round on `7_2_final` and its extraction: a leaf buffer beside each register whose clock pin is over 50 ps on the typical estimate, the largest drive for each driver of a pin over the slew limit at SS, a split of each net of 24 loads or more on a failing setup path; only the changed cells' nets are routed again; gives `7_4_final` |
+| `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF its register's leaf and that leaf's parent to SLVT, its launching register to RVT, then the parent's parent to SLVT; gives `7_6_final` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
-| `make own-checks` | the project's own checks on `build/cbf/7_4_final.odb` (`CHECKS_DB=` for another database) |
+| `make own-checks` | the project's own checks on `build/cbf/7_6_final.odb` (`CHECKS_DB=` for another database) |
 | `make check-views` | reads every hand-off view back (LEF and GDS in KLayout, netlist, SPEF, SDC and Liberty in OpenSTA) |
 | `make picture-units` | the routed picture coloured by unit (`runs/units.png`) |
 
