@@ -497,8 +497,10 @@ Clock tree and routing
    * - hold by Vt
      - ``7_5_hold_vt.tcl``
      - on the mended database's extraction, for each endpoint missing hold
-       at FF: its register's leaf buffer and that leaf's parent to SLVT, its
-       launching register to RVT, then the parent's parent to SLVT; every
+       at FF, step by step: its register's leaf buffer and that leaf's
+       parent to SLVT, its launching register to RVT, the parent's parent
+       to SLVT, its launching register's leaf to RVT, the next capture
+       buffer up to SLVT; a step that costs setup or hold is undone; every
        wire kept
 
 The clock tree and global-route stages repair a fifth of the failing

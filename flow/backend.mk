@@ -89,8 +89,9 @@ $(FLOW_BUILD)/7_4_final.gds: $(FLOW_BUILD)/7_4_final.odb $(FLOW_BUILD)/objects/c
 
 # Hold by Vt swaps on the mended database and its extraction
 # (flow/scripts/7_5_hold_vt.tcl): for each endpoint that misses hold at FF, its
-# register's leaf buffer and that leaf's parent to SLVT, then its launching
-# register to RVT, then the parent's parent to SLVT. No wire changes.
+# register's clock buffers to SLVT and its launching register and that
+# register's leaf to RVT, step by step, a step undone where it costs setup or
+# hold. No wire changes.
 hold-vt: $(FLOW_BUILD)/7_6_final.odb
 
 $(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold_vt.tcl $(BACKEND_SHELL_SCRIPTS)

@@ -286,7 +286,7 @@ of each run gives its cause and its outcome.
      - 2, no short; sign-off's LVS clean
      - 15,225
    * - :doc:`32_angle_mend`
-     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; routed, extracted, ECO round done; views and sign-off under way
+     - ``make signoff`` from a clean clone of commit e6e97c6, the first layout of the CORDIC's normalization and of the shift constraints that clock every register; routed, extracted, ECO round, views and sign-off (SIGNOFF FAIL: setup and slew at SS, clock slew at TT)
      - 124,911
      - -35.4 extracted after the ECO round (-35.5 before it, -2.1 at global route)
      - -95 extracted after the ECO round
@@ -294,6 +294,15 @@ of each run gives its cause and its outcome.
      - 0
      - 0 router violations
      - 15,163
+   * - :doc:`33_mend_rounds`
+     - run 32's final database through the mending round (clock leaves, a slew driver, two fanout splits, 11 nets routed again) and the hold round (26 Vt swaps); views, sign-off and own checks
+     - 124,915
+     - -10.2 extracted (-36.6 on the first attempt's route)
+     - -16.8 extracted
+     - -1.7 extracted (-19.0 before the hold round)
+     - 0
+     - 0 router violations
+     - 15,164
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

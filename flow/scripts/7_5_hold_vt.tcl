@@ -10,7 +10,16 @@ source flow/scripts/open.tcl
 #  1. the leaf buffer that clocks its register and that leaf's parent take
 #     the SLVT flavour (an earlier capture clock);
 #  2. its launching register takes the RVT flavour (a later launch);
-#  3. the parent's parent takes the SLVT flavour.
+#  3. the parent's parent takes the SLVT flavour;
+#  4. its launching register takes the RVT flavour, for the endpoints that
+#     step 3 made miss (registers launched from the earlier branch);
+#  5. the leaf buffer that clocks its launching register takes the RVT
+#     flavour (a later launch clock);
+#  6. the next buffer up the capture clock takes the SLVT flavour.
+# A step that leaves setup at SS worse than before the round, or hold worse
+# than before the step, is undone. On
+# run 33, steps 1 to 3 gave -1.7 ps on 5 endpoints, and sign-off read the
+# same.
 set source 7_4_final
 set stage 7_5_hold_vt
 open_stage $build/$source.odb
@@ -86,14 +95,17 @@ proc register_of {pin_name} {
 set before [figures]
 puts [format "hold vt: before, setup %.1f ps at SS, hold %.1f ps at FF (%d endpoints)" {*}$before]
 set passes {}
-foreach step {clock launch grandparent} {
+set current $before
+foreach step {clock launch grandparent launch launch_leaf great_grandparent} {
     set failing [failing_hold]
     if {![llength $failing]} {
         break
     }
+    set first_swap [llength $swaps]
     foreach entry $failing {
         lassign $entry end start
         set capture [register_of $end]
+        set launch [register_of $start]
         if {$capture eq "NULL"} {
             continue
         }
@@ -107,13 +119,20 @@ foreach step {clock launch grandparent} {
                 }
             }
             launch {
-                set launch [register_of $start]
                 if {$launch ne "NULL" && [regexp {^SDF} [[$launch getMaster] getName]]} {
                     swap_flavour $launch L|SL R
                 }
             }
-            grandparent {
-                set buffer [clock_buffer $capture 3]
+            launch_leaf {
+                if {$launch ne "NULL" && [regexp {^SDF} [[$launch getMaster] getName]]} {
+                    set buffer [clock_buffer $launch 1]
+                    if {$buffer ne "NULL"} {
+                        swap_flavour $buffer L|SL R
+                    }
+                }
+            }
+            grandparent - great_grandparent {
+                set buffer [clock_buffer $capture [expr {$step eq "grandparent" ? 3 : 4}]]
                 if {$buffer ne "NULL"} {
                     swap_flavour $buffer L|R SL
                 }
@@ -121,6 +140,21 @@ foreach step {clock launch grandparent} {
         }
     }
     set after [figures]
+    if {[lindex $after 0] < [lindex $before 0] - 0.05 || [lindex $after 1] < [lindex $current 1] - 0.05} {
+        # undone: setup at SS worse than before the round, or hold worse
+        # than before the step
+        foreach swap [lreverse [lrange $swaps $first_swap end]] {
+            lassign $swap name master other
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+            puts "hold vt: $name back to $master"
+        }
+        set swaps [lrange $swaps 0 [expr {$first_swap - 1}]]
+        set undone [format "setup %.1f ps, hold %.1f ps (%d endpoints), undone" {*}$after]
+        lappend passes $step $undone
+        puts "hold vt: the $step step undone, $undone"
+        continue
+    }
+    set current $after
     lappend passes $step [format "setup %.1f ps, hold %.1f ps (%d endpoints)" {*}$after]
     puts [format "hold vt: after the %s step, setup %.1f ps at SS, hold %.1f ps at FF (%d endpoints)" $step {*}$after]
 }

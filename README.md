@@ -125,7 +125,7 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make cts`, `make route` | the clock tree; global and detailed routing |
 | `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`) and the final database `7_6_final` with its GDS |
 | `make mend` | the mending round on `7_2_final` and its extraction: a leaf buffer beside each register whose clock pin is over 50 ps on the typical estimate, the largest drive for each driver of a pin over the slew limit at SS, a split of each net of 24 loads or more on a failing setup path; only the changed cells' nets are routed again; gives `7_4_final` |
-| `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF its register's leaf and that leaf's parent to SLVT, its launching register to RVT, then the parent's parent to SLVT; gives `7_6_final` |
+| `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF, step by step, its register's leaf and that leaf's parent to SLVT, its launching register to RVT, the parent's parent to SLVT, its launching register's leaf to RVT, the next capture buffer up to SLVT, a step undone where it costs setup or hold; gives `7_6_final` |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
 | `make own-checks` | the project's own checks on `build/cbf/7_6_final.odb` (`CHECKS_DB=` for another database) |
