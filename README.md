@@ -10,9 +10,9 @@ engine: two complex multiply-accumulate lanes, a reciprocal square root unit, a
 CORDIC, two scalar ALUs, a register file and a hardware bulge chase for the QR sweeps, all driven by one fixed program
 whose timing never depends on the data.
 
-![routed layout of run 32, coloured by unit](runs/units.png)
+![routed layout of run 33, coloured by unit](runs/units.png)
 
-Run 32, routed, after its ECO round (`make picture-units`): register file green, lanes yellow,
+Run 33, routed, after its mending and hold rounds (`make picture-units`): register file green, lanes yellow,
 reciprocal square root cyan, CORDIC magenta, sequencer with the scalar
 file, ALUs and context memories red, capture and normalizer dark green,
 output and packer dark magenta.
@@ -27,43 +27,44 @@ the interval (888 cycles against 640); three designs have been measured
 against that gate and all miss it (design review, Designs for the latency
 gate).
 
-**RTL.** The CORDIC now shifts its input to full scale by the sign bits
-that its two parts share and gives angle 0 for a zero input (commit
-648cbf7), so every phi and psi in the report is the phase or rotation that
-V formation replays on the later columns. This changes the RTL after the
-freeze of commit 0501c66, so the layout figures of runs 20 to 31 are of
-that earlier RTL. The shift-mode constraints now hold the scan enable at
-the scan flops' SE pins only, so every register behind a clock gate is
-clocked in both modes (commit 76c45cc). The outline, 232.47 x 154.98 um,
-stays fixed in the floorplan stage.
+**Sign-off.** `signoff run signoff/cbf.toml` on run 33, with the pending list of
+commit ce00380 (the items of this commit's list; only a row's wording differs), gives:
 
-**Layout.** Run 32 is a clean `make signoff` of commit e6e97c6, the
-first layout of this RTL. Its detailed route ends with no router violation,
-and its sign-off (`signoff run signoff/cbf.toml` at the end of the run)
-passes drc, lvs, ir, power, parasitics, corners, sdc, constrained,
-exceptions, rtl, equiv, gatesim, bench, coverage and mutants among others.
-It fails setup at SS by 35.4 ps on 7 of 25,904 endpoints (a select net of
-the chase that a placement buffer drives with 45 loads; the ECO round's Vt
-swaps cannot shorten it), slew at SS on 4 pins (408.5 ps against 320),
-and clock slew at TT on 2 CORDIC stage registers (96.3 ps against 60);
-hold passes at every corner and mode (+1.9 ps at FF), and the shift mode,
-now with every register clocked, has +4.51 ns of setup at SS and +1.9 ps
-of hold at FF. Each failure has a row in `signoff/pending`, so the verdict
-would be SIGNOFF OPEN (the run read an older list and gave SIGNOFF FAIL;
-sign-off was not run again). Setup at SS stays open until a clean `make signoff`
-shows it met. On the earlier RTL the +0.6 and +0.8 ps of runs 28 and 31
-came from routes that the committed flow does not build (run 30 took run
-25's global route and rebuilt its supply grid by hand, run 31 routed it at
-four threads, run 28 signed off from a checkout of commit 719ea53 beside
-another build folder).
+    SIGNOFF FAIL cbf (not signed off): 25 passed; failed: slack; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack fails on hold at FF, -1.7 ps on 5 of 25,904 endpoints in both modes
+(scan inputs: the CORDIC's `operand_q[21]` from a register-file word, and
+registers of the output unit and the sequencer launched from CORDIC
+registers), which has no row; setup at SS, -10.2 ps on 2 endpoints, is open
+under its row. Open under rows: size and the interval and latency goals.
+Every other check passes, among them clocks (clock slew at most 31.6 ps at
+TT against 60), electrical (no pin over the slew limit), routing (0
+violations), drc, lvs, rtl, equiv, gatesim, bench, coverage, mutants, ir and
+power; record wrote this run's figures to `runs/signoff.csv`. The hold
+round's further steps (commit 2884760) give +0.3 ps at FF in the flow on
+the same database; that is run 34, whose sign-off had not ended when this
+was written.
+
+**Layout.** Run 33 is run 32's layout (a clean `make signoff` of commit
+e6e97c6: synthesis, placement, clock tree, route and ECO round of the
+committed flow) taken on through the two rounds that `make finish` now runs
+after the ECO round, the mending round (`flow/scripts/7_3_mend.tcl`) and the
+hold round (`flow/scripts/7_5_hold_vt.tcl`, its first three steps, commit
+ce00380), then the final stage, the views and sign-off. The mending round
+added two leaf buffers to the CORDIC's gated tree, for the two registers
+whose clock pins hung on a branch net, resized one scalar-file driver for
+slew and split one chase select net of 45 loads and one register-address
+net of 24, and routed 11 nets again; the hold round swapped 26 cells to
+another Vt in place. Its netlist
+is that of run 32's synthesis, of the CORDIC text before the last stage was
+read through functions (commit f8308d8); sign-off's rtl check proves the
+final netlist equal to the RTL of this commit. A clean `make` of this commit
+synthesizes that text to 112,133 cells (run 32's: 112,285), within the fixed
+outline; that synthesis has not been taken to a layout.
 
 ## Targets and results
 
-Layout figures marked "earlier RTL" come from the RTL of commit 0501c66:
-run 28 (run 25's resistance-aware global route and run 21's clock tree,
-whole sign-off) and runs 30 and 31 (the same global route routed with the
-grid's via landings on track, sign-off's timing and LVS). None of these
-routes is built by the committed flow.
+Figures are run 33's unless a row names another run.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -73,21 +74,21 @@ routes is built by the committed flow.
 | SVD program | within 607 slots after the load | 849 slots after the load (design 2); 843 in a scheduler study of design 3 on the earlier program | `model/check_schedule.py`, `model/studies/design3.py`; runs 08, 09 |
 | not converged | stated | at most 0.67% (Nt = 8), 0 at Nt = 2 and 3, at 25 frames of the chase | `model/check_convergence.py --count 20000` |
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
-| size | about 50,000 cells | 112,291 at the synthesis of e6e97c6, 99,325 by sign-off's count against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | run 32; **over** (`signoff/pending`, design review DW2) |
-| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement (-46.9 ps on the earlier RTL, run 20) | `placement_gate.tcl` on run 32; **missed** |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -35.4 ps on 7 of 25,904 endpoints (TNS -94.9 ps) in the sign-off of run 32, the clean `make signoff` of e6e97c6 (-2.1 ps on its global-route estimate); worst path the sequencer's `owner` through the chase's selects into a lane operand; earlier RTL: -8.2 ps at the global route of the clean run 29, +0.6 and +0.8 ps after extraction on routes outside the committed flow (runs 28, 31) | **open** (`signoff/pending`) |
-| hold at FF | 8 ps uncertainty | +1.9 ps at FF in both modes (from `in_data[65]` to its capture register), +18.8 ps at SS | sign-off of run 32; **met** |
-| slew | 320 ps | 4 pins over at SS in both modes, worst 408.5 ps at scalar-file inputs; TT and FF within the limit | sign-off of run 32; **open** |
-| routing, DRC, LVS | clean | 0 router violations on run 32's route (the committed flow's first pass, 9 iterations, 2 h 19 min, 43.2 GB); sign-off's drc and lvs pass | sign-off of run 32 |
-| static IR drop | within 3% per rail | sign-off's ir check passes (2 of 2) | sign-off of run 32 |
-| clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 8 of 10: clock slew 96.3 ps at TT at 2 CORDIC stage registers' clock pins, in both modes | sign-off of run 32; **open** |
-| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement on this RTL (run 32) | runs 14, 32 |
-| SLVT share | at most 25% of cells | earlier RTL: 8.2% | final stage of run 28 |
-| hold buffers | under 8% of cell area | earlier RTL: 1.1% | final stage of run 28 |
-| layers | signals M1 to M7, M8 and M9 supply only | earlier RTL: no signal wire on M8 or M9 | run 22 |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3, every register clocked in both modes; shift mode setup +4.51 ns at SS and +4.69 ns at FF, hold +18.8 ps at SS and +1.9 ps at FF | sign-off of run 32 |
-| power | stated | 83.6 mW at the sign-off corner with the workload's activity | sign-off of run 32 |
-| sign-off | SIGNOFF PASS | not passed: setup at SS, slew at SS and clock slew at TT fail on run 32 (its record gives the checks) | sign-off of run 32 |
+| size | about 50,000 cells | 112,285 at run 32's synthesis, 99,325 by sign-off's count (112,291 in all) against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | sign-off's size check; **over** (`signoff/pending`, design review DW2) |
+| placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement | `placement_gate.tcl` on run 32; **missed** |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -10.2 ps on 2 of 25,904 endpoints (TNS -16.8 ps), from the sequencer's `owner` through the chase's selects into lane 1's `operand_a_q[8]`; **open** (`signoff/pending`) | sign-off of run 33 |
+| hold at FF | 8 ps uncertainty | -1.7 ps on 5 endpoints at FF in both modes (scan inputs); +10.1 ps at SS, +2.6 ps at TT; **failed** | sign-off of run 33 |
+| slew | 320 ps | no pin over the limit at any corner or mode | sign-off of run 33 |
+| routing, DRC, LVS | clean | 0 router violations (the mending round's route, 6 iterations); sign-off's routing (0 opens, 0 shorts, 0 nets above M7), drc and lvs pass | sign-off of run 33 |
+| static IR drop | within 3% per rail | 1.05% on VDD, 1.08% on VSS, with ideal supplies at the M9 pins | sign-off of run 33 |
+| clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 10 of 10: clock slew at most 31.6 ps at TT; port skew 43.5 ps at SS against 52.1 | sign-off of run 33 |
+| outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement, 53.2% at the final stage | runs 14, 32, 33 |
+| SLVT share | at most 25% of cells | 9.15% | own check `vt_share` on run 33 |
+| hold buffers | under 8% of cell area | 1.31% | own check `hold_buffers` on run 33 |
+| layers | signals M1 to M7, M8 and M9 supply only | no signal net above M7, no supply above M9 | sign-off's routing check on run 33 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; shift mode setup +4.51 ns at SS, hold at FF as in the functional mode | sign-off of run 33 |
+| power | stated | 83.6 mW at TT with the workload's activity | sign-off of run 33 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold at FF (-1.7 ps, 5 endpoints); setup at SS open under its row | sign-off of run 33 |
 
 ## Layout of the repository
 
@@ -126,6 +127,7 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`) and the final database `7_6_final` with its GDS |
 | `make mend` | the mending round on `7_2_final` and its extraction: a leaf buffer beside each register whose clock pin is over 50 ps on the typical estimate, the largest drive for each driver of a pin over the slew limit at SS, a split of each net of 24 loads or more on a failing setup path; only the changed cells' nets are routed again; gives `7_4_final` |
 | `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF, step by step, its register's leaf and that leaf's parent to SLVT, its launching register to RVT, the parent's parent to SLVT, its launching register's leaf to RVT, the next capture buffer up to SLVT, a step undone where it costs setup or hold; gives `7_6_final` |
+| `make eco2` | gone: a second Vt round of `7_1_eco.tcl` on `7_2_final`, which this layout does not need; it runs at commit e2e1903 |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
 | `make own-checks` | the project's own checks on `build/cbf/7_6_final.odb` (`CHECKS_DB=` for another database) |
@@ -138,7 +140,7 @@ Closed:
 
 - the specification (`doc/`), with the interface, the engine and its sweep
   sequencer, the model, the floorplan, the verification plan, the integration
-  notes and the design review, including a fresh review of the second engine's
+  notes and the design review, including a review of the second engine's
   specification (SR1 to SR14);
 - the second engine's model and RTL: the chase bit-exact to the model in its
   unit bench, the engine running the SVD program bit-exactly in the unit and
@@ -147,78 +149,69 @@ Closed:
 - the angles of zero and small V entries: the CORDIC normalizes its input and
   gives angle 0 at zero, so the reported phi and psi are the ones that V
   formation replays; the case generator judges every converged report on
-  every column, and fails 7 cases on the model before the mend (the
-  block-diagonal V at 0.49 RMS, the nearly zero pair at 0.37, the full-scale
-  real channel at 0.047) and none after it;
+  every column (52 failures with `--bad-input`, none on the model);
 - the shift-mode constraints, which clock every register: the floorplan
-  check's `constrained shift` passes on run 32's stitched database and
-  fails with the former constraints (5,213 unconstrained endpoints);
-- CI through global placement and the scan stitch, 17.9 to 29.5 minutes on
-  clean clones (the longer ones beside flow runs).
+  check's `constrained shift` passes on run 32's stitched database;
+- the four-state simulation (`checks/four_state`, Icarus): no control output
+  or control state unknown after reset (`CHECK four_state 0 0 PASS` on this RTL; it fails to build on the RTL before commit f8308d8);
+- CI through global placement and the scan stitch, 29.4 minutes at commit ce00380 on a clean
+  clone with an empty HOME.
 
-Closed on this RTL by run 32, the clean `make signoff` of commit e6e97c6:
+On run 33 (run 32's layout after the mending and hold rounds):
 
-- the flow from synthesis through the route (0 router violations), the ECO
-  round and the views;
-- sign-off's drc, lvs, rtl, equiv, gatesim, ir, power, parasitics, corners,
-  sdc, constrained and exceptions, and hold at every corner in both modes.
-
-Also on run 32:
-
-- hand-off views with a read-back check: views_layout, views_func and
-  views_shift pass on run 32's views (views_model was still running when
-  this was written).
+- sign-off's clocks (clock slew at most 31.6 ps at TT), electrical (no
+  pin over the slew limit), routing, drc, lvs, rtl, equiv, gatesim, ir,
+  power, parasitics, corners, sdc, constrained and exceptions;
+- the project's own checks: scan_shift, four_state, vt_share (9.15%),
+  hold_buffers (1.31%), outline, port_clock, views_layout, views_func,
+  views_shift and views_model pass, and each fails on its bad input
+  (`make own-checks-faults`); clock_slew passes with nothing to judge (below).
 
 Open, each with its figure:
 
-- Setup at SS: -35.4 ps on 7 of 25,904 endpoints in the sign-off of run 32,
-  a clean `make signoff` of commit e6e97c6 (-2.1 ps on its global-route
-  estimate). Its worst path runs from the sequencer's `owner` register
-  through the chase's select chain into a lane operand, where a placement
-  buffer driving 45 loads makes an RVT OA211 take 174 ps; Vt swaps cannot
-  mend that, and the ECO round repairs nothing else. A fanout bound in the
-  placement and global-route repairs is the next change to try.
-- Clock slew at TT: 96.3 ps against 60 ps at 2 CORDIC stage registers'
-  clock pins (run 32); the normalization added stages to the CORDIC's
-  gated tree.
+- Hold at FF: -1.7 ps on 5 of 25,904 endpoints in both modes in the
+  sign-off of run 33 (scan inputs of CORDIC, output-unit and sequencer
+  registers). The hold round's further steps read +0.3 ps on the same
+  database (run 34, its sign-off still running when this was written).
+- Setup at SS: -10.2 ps on 2 of 25,904 endpoints (sign-off of run 33), from
+  the sequencer's `owner` register through the chase's selects into lane 1's
+  operand registers.
 - Latency 1,776 cycles against 1,320 and interval 888 cycles against 640: the
   SVD program takes 865 slots. Three designs miss the gate (849 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
   program by about 150 steps is the known way on (design review).
-- The block has 112,291 cells at the synthesis of e6e97c6 (99,325 by
-  sign-off's count, against its bar of 75,000 for a plan of 50,000); the
-  chase (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Slew: 4 pins over the 320 ps limit at SS, worst 408.5 ps at scalar-file
-  inputs (run 32's sign-off); the ECO round does not repair slew.
-- A clean `make signoff` takes about 8 hours at eight threads: run 29
-  reached its detailed route after 4 hours 10 minutes, and detailed
-  routing, the ECO round, the views and sign-off take about 3.5 hours more.
+- The block has 112,285 cells at run 32's synthesis (99,325 by sign-off's
+  count, against its bar of 75,000 for a plan of 50,000); the chase
+  (22,101), the scalar file (19,003) and the lanes (16,248) lead.
+- The layout's netlist is run 32's synthesis of the CORDIC text before commit
+  f8308d8; a clean `make` synthesizes this commit's text (112,133 cells),
+  and that synthesis has not been taken to a layout. A clean `make signoff`
+  takes about 8 hours at eight threads, and the mending round's detailed
+  route adds about 50 minutes.
+- The mending round routes its nets again among the finished wires, and such
+  a net reads worse than the tree's or the global route's own: run 33's
+  CORDIC branch net gave its far leaves 190.6 ps of slew at SS where the
+  tree's own route gave 154.5 ps, and the hold round's Vt swaps took back the
+  hold that this cost. Earlier runs found the same for new buffers, clock
+  leaves and resized drivers (runs 22, 23, 26).
 - Mutants: four survivors (the test enable of lane 1's control clock gate,
   which the lane's unit bench catches, a Z update of the chase at a rotation
   index that never occurs, a register-file word's write enable whose extra
   writes are never read, the sequencer's drain), each argued unreachable in
-  Verification; the same four survive on this RTL.
-- The placement gate was met by 5.1 ps on the earlier RTL (run 20), less
-  than the spread between one global route and another (runs 18, 19).
-- The ECO stage repairs setup by Vt swaps only, with every wire kept (run
-  28). A net that it routes again among the finished wires reads worse
-  than before: run 22's new buffers (919 ps of slew), run 23's clock leaves
-  (111 ps) and resized driver (669 ps), and run 26's slew buffer all did,
-  so slew and hold are not repaired on the routed database by `make
-  finish`.
+  Verification.
+- The placement gate reads -75.8 ps on run 32's placement against -52 ps.
 - The Liberty views leave OCV out; with it the netlist was up to 39.0 ps
-  worse at the ports than the models (run 28's views). The FF model's
-  clock-to-output arcs take each output's earliest arrival, since
+  worse at the ports than the models (run 28's views, earlier RTL). The FF
+  model's clock-to-output arcs take each output's earliest arrival, since
   `write_timing_model` writes max delays only; setup at FF through that
   model is up to 18 ps optimistic (Integration notes).
 - The model's own check of directed cases (`model/check_cases.py`) still
   compares only psi indices for a column of V starting with zero and an
   absent stream; the case generator judges those channels on every column.
-- The four-state check (`checks/four_state`, Icarus) cannot build this RTL:
-  Icarus 13 asserts in its elaboration at the CORDIC's member select of an
-  element of its stage array. Reading the last stage through a plain struct
-  let the check build and pass (0 unknowns), but it grew the synthesis past
-  the fixed outline in CI's floorplan stage, so it was reverted; the check
-  fails (a listed miss).
+- The project's clock-slew check (`checks/clock_slew.tcl`) judges only the
+  clock slew limits that the SDC sets, and the SDC sets none, so it passes
+  with nothing to judge; the 60 ps limit on register clock pins is
+  sign-off's clocks check, and the flow's stage reports give a typical
+  estimate of it.
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
