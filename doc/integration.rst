@@ -2,27 +2,30 @@ Integration notes
 =================
 
 Nellore-CBF is one hardened block, placed and routed flat in ASAP7 on an
-outline of 232.47 x 154.98 um (the frozen RTL's), with one clock, one
-synchronous reset and its supply on M8 and M9. The chip takes it as the views
-below and these notes. The port behaviour is given in Interface. The figures
-below are those of run 28 (the frozen RTL routed, with the ECO round's Vt
-swaps) unless a section names another run. Run 28 does not sign off: its
-route has 31 router violations, among them 8 shorts, and hold misses by
-1.9 ps at one SRAM input, so its views are for integration trials only.
+outline of 232.47 x 154.98 um, with one clock, one synchronous reset and
+its supply on M8 and M9. The chip takes it as the views below and these
+notes. The port behaviour is given in Interface. The figures below are those
+of run 33 (run 32's layout after the mending round and the hold round's
+first steps) where a section names it, and of run 28 (the RTL before the
+CORDIC's normalization) otherwise. Run 33 does not sign off: hold at FF
+misses by 1.7 ps at 5 scan inputs, and setup at SS by 10.2 ps at 2
+endpoints, so its views are for integration trials only.
 
-Run 28's views
+Run 33's views
 --------------
 
-``make views`` built every view of run 28's final database
-(``7_2_final``), and ``make check-views`` read them back:
+``make views`` built every view of run 33's final database
+(``7_6_final``), and ``make check-views`` read them back:
 
 - the abstract and the GDS pass the layout check (216 signal pins, 67 on
-  the east edge, 19 on the south and 130 on the west; 547,865 filler
+  the east edge, 19 on the south and 130 on the west; 549,899 filler
   cells in the GDS), and both modes' SDC, netlist and SPEF pass in OpenSTA
-  (views_layout, views_func, views_shift), with setup at SS (+0.65 ps) and
-  hold at FF (-1.94 ps) equal to the layout's own figures;
+  (views_layout, views_func, views_shift), with setup at SS (-10.16 ps)
+  and hold at FF (-1.71 ps) equal to the layout's own figures;
 - the timing models pass views_model: without variation, every port's
-  slack through the model is within 11.2 ps of the flat netlist's.
+  slack through the model is within 12.4 ps of the flat netlist's; clock
+  insertion 220.6 / 317.3 ps at SS and 139.1 / 211.9 ps at FF (min / max,
+  rising).
 
 Hand-off views
 --------------
@@ -219,29 +222,29 @@ one.
 
 ``check-views`` puts each port through the model in a wrapper, under the
 boundary that the flat netlist sees, and compares the slack with the flat
-netlist's. Without variation in either, they agree to 11.2 ps (run 28).
+netlist's. Without variation in either, they agree to 12.4 ps (run 33).
 Against the netlist with the constraints' variation the model is optimistic
 by the figures below. The chip must keep these margins at the block's ports,
 or time the block flat from ``cbf.v``, the SPEF and the SDC.
 
-.. list-table:: Largest excess slack of the model over the flat netlist with variation (run 28)
+.. list-table:: Largest excess slack of the model over the flat netlist with variation (run 33)
    :header-rows: 1
 
    * - check
      - excess
      - port
    * - input setup at SS
-     - 39.0 ps
-     - ``rst_n``
+     - 47.0 ps
+     - ``scan_en``
    * - input hold at FF
-     - 15.5 ps
+     - 18.8 ps
      - ``scan_en``
    * - output setup at SS
-     - 30.6 ps
-     - ``out_data[52]``
+     - 34.0 ps
+     - ``out_data[27]``
    * - output hold at FF
-     - 10.7 ps
-     - ``scan_out[0]``
+     - 11.5 ps
+     - ``scan_out[1]``
 
 What was checked
 ----------------

@@ -200,8 +200,8 @@ Open, each with its figure:
   writes are never read, the sequencer's drain), each argued unreachable in
   Verification.
 - The placement gate reads -75.8 ps on run 32's placement against -52 ps.
-- The Liberty views leave OCV out; with it the netlist was up to 39.0 ps
-  worse at the ports than the models (run 28's views, earlier RTL). The FF
+- The Liberty views leave OCV out; with it the netlist is up to 47.0 ps
+  worse at the ports than the models (run 33's views, at `scan_en`). The FF
   model's clock-to-output arcs take each output's earliest arrival, since
   `write_timing_model` writes max delays only; setup at FF through that
   model is up to 18 ps optimistic (Integration notes).
