@@ -5,23 +5,22 @@ Nellore-CBF is one hardened block, placed and routed flat in ASAP7 on an
 outline of 232.47 x 154.98 um, with one clock, one synchronous reset and
 its supply on M8 and M9. The chip takes it as the views below and these
 notes. The port behaviour is given in Interface. The figures below are those
-of run 33 (run 32's layout after the mending round and the hold round's
-first steps) where a section names it, and of run 28 (the RTL before the
-CORDIC's normalization) otherwise. Run 33 does not sign off: hold at FF
-misses by 1.7 ps at 5 scan inputs, and setup at SS by 10.2 ps at 2
+of run 34 (run 32's layout after the mending and hold rounds) where a
+section names it, and of run 28 (the RTL before the CORDIC's normalization)
+otherwise. Run 34 does not sign off: setup at SS misses by 10.2 ps at 2
 endpoints, so its views are for integration trials only.
 
-Run 33's views
+Run 34's views
 --------------
 
-``make views`` built every view of run 33's final database
+``make views`` built every view of run 34's final database
 (``7_6_final``), and ``make check-views`` read them back:
 
 - the abstract and the GDS pass the layout check (216 signal pins, 67 on
   the east edge, 19 on the south and 130 on the west; 549,899 filler
   cells in the GDS), and both modes' SDC, netlist and SPEF pass in OpenSTA
   (views_layout, views_func, views_shift), with setup at SS (-10.16 ps)
-  and hold at FF (-1.71 ps) equal to the layout's own figures;
+  and hold at FF (+0.26 ps) equal to the layout's own figures;
 - the timing models pass views_model: without variation, every port's
   slack through the model is within 12.4 ps of the flat netlist's; clock
   insertion 220.6 / 317.3 ps at SS and 139.1 / 211.9 ps at FF (min / max,
@@ -222,12 +221,12 @@ one.
 
 ``check-views`` puts each port through the model in a wrapper, under the
 boundary that the flat netlist sees, and compares the slack with the flat
-netlist's. Without variation in either, they agree to 12.4 ps (run 33).
+netlist's. Without variation in either, they agree to 12.4 ps (run 34).
 Against the netlist with the constraints' variation the model is optimistic
 by the figures below. The chip must keep these margins at the block's ports,
 or time the block flat from ``cbf.v``, the SPEF and the SDC.
 
-.. list-table:: Largest excess slack of the model over the flat netlist with variation (run 33)
+.. list-table:: Largest excess slack of the model over the flat netlist with variation (run 34)
    :header-rows: 1
 
    * - check

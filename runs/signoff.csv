@@ -7,10 +7,10 @@ cbf,core_area_um2,35196
 cbf,die_area_um2,36028.2
 cbf,excepted_endpoints,0
 cbf,exceptions,1
-cbf,hold_slack_ns,-0.001712
+cbf,hold_slack_ns,0.000255
 cbf,latency_spread_cycles,0
 cbf,period_ns,1.0416
-cbf,power_mw,83.6383
+cbf,power_mw,83.6377
 cbf,setup_slack_ns,-0.010161
 cbf,synth_cells,112285
 cbf,timed_endpoints,43479

@@ -295,11 +295,20 @@ of each run gives its cause and its outcome.
      - 0 router violations
      - 15,163
    * - :doc:`33_mend_rounds`
-     - run 32's final database through the mending round (clock leaves, a slew driver, two fanout splits, 11 nets routed again) and the hold round (26 Vt swaps); views, sign-off and own checks
+     - run 32's final database through the mending round (clock leaves, a slew driver, two fanout splits, 11 nets routed again) and the hold round's first three steps (26 Vt swaps); views, sign-off (SIGNOFF FAIL: hold at FF -1.7 ps) and own checks
      - 124,915
      - -10.2 extracted (-36.6 on the first attempt's route)
      - -16.8 extracted
      - -1.7 extracted (-19.0 before the hold round)
+     - 0
+     - 0 router violations
+     - 15,164
+   * - :doc:`34_hold_round`
+     - run 33's mended database through the hold round's six steps (31 Vt swaps, no wire changed); views, sign-off (SIGNOFF OPEN: setup at SS, size and goals under their rows) and own checks
+     - 124,915
+     - -10.2 extracted
+     - -16.8 extracted
+     - +0.3 extracted (sign-off +0.26)
      - 0
      - 0 router violations
      - 15,164

@@ -10,14 +10,14 @@ engine: two complex multiply-accumulate lanes, a reciprocal square root unit, a
 CORDIC, two scalar ALUs, a register file and a hardware bulge chase for the QR sweeps, all driven by one fixed program
 whose timing never depends on the data.
 
-![routed layout of run 33, coloured by unit](runs/units.png)
+![routed layout of run 34, coloured by unit](runs/units.png)
 
-Run 33, routed, after its mending and hold rounds (`make picture-units`): register file green, lanes yellow,
+Run 34, routed, after its mending and hold rounds (`make picture-units`): register file green, lanes yellow,
 reciprocal square root cyan, CORDIC magenta, sequencer with the scalar
 file, ALUs and context memories red, capture and normalizer dark green,
 output and packer dark magenta.
 
-**State: not signed off.** The ROM holds the real SVD program, so every
+**State: not signed off (SIGNOFF OPEN).** The ROM holds the real SVD program, so every
 report is beamforming feedback, compared bit-exactly with the reference model
 by the bench, and every converged report of the bench's cases is within the
 accuracy that Interface (Report format) gives against a double-precision SVD,
@@ -27,35 +27,31 @@ the interval (888 cycles against 640); three designs have been measured
 against that gate and all miss it (design review, Designs for the latency
 gate).
 
-**Sign-off.** `signoff run signoff/cbf.toml` on run 33, with the pending list of
-commit ce00380 (the items of this commit's list; only a row's wording differs), gives:
+**Sign-off.** `signoff run signoff/cbf.toml` on run 34, with the pending list of
+this commit, gives:
 
-    SIGNOFF FAIL cbf (not signed off): 25 passed; failed: slack; open: size, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN cbf (not signed off): 25 passed; open: size, slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Slack fails on hold at FF, -1.7 ps on 5 of 25,904 endpoints in both modes
-(scan inputs: the CORDIC's `operand_q[21]` from a register-file word, and
-registers of the output unit and the sequencer launched from CORDIC
-registers), which has no row; setup at SS, -10.2 ps on 2 endpoints, is open
-under its row. Open under rows: size and the interval and latency goals.
-Every other check passes, among them clocks (clock slew at most 31.6 ps at
-TT against 60), electrical (no pin over the slew limit), routing (0
-violations), drc, lvs, rtl, equiv, gatesim, bench, coverage, mutants, ir and
-power; record wrote this run's figures to `runs/signoff.csv`. The hold
-round's further steps (commit 2884760) give +0.3 ps at FF in the flow on
-the same database; that is run 34, whose sign-off had not ended when this
-was written.
+Everything that fails is on `signoff/pending`: setup at SS, -10.2 ps on 2 of
+25,904 endpoints (the sequencer's `owner` through the chase's selects into
+lane 1's operand registers), the size (99,325 cells against 75,000) and the
+interval and latency goals. Hold passes at every corner in both modes
+(+0.26 ps at FF), and so do clocks (clock slew at most 31.6 ps at TT against
+60), electrical (no pin over the slew limit), routing (0 violations), drc,
+lvs, rtl, equiv, gatesim, bench, coverage, mutants, ir and power; record
+wrote this run's figures to `runs/signoff.csv`.
 
-**Layout.** Run 33 is run 32's layout (a clean `make signoff` of commit
+**Layout.** Run 34 is run 32's layout (a clean `make signoff` of commit
 e6e97c6: synthesis, placement, clock tree, route and ECO round of the
 committed flow) taken on through the two rounds that `make finish` now runs
 after the ECO round, the mending round (`flow/scripts/7_3_mend.tcl`) and the
-hold round (`flow/scripts/7_5_hold_vt.tcl`, its first three steps, commit
-ce00380), then the final stage, the views and sign-off. The mending round
+hold round (`flow/scripts/7_5_hold_vt.tcl`), then the final stage, the views and sign-off. The mending round
 added two leaf buffers to the CORDIC's gated tree, for the two registers
 whose clock pins hung on a branch net, resized one scalar-file driver for
 slew and split one chase select net of 45 loads and one register-address
-net of 24, and routed 11 nets again; the hold round swapped 26 cells to
-another Vt in place. Its netlist
+net of 24, and routed 11 nets again; the hold round swapped 31 cells to
+another Vt in place. Run 33 is the same layout after the hold round's first
+three steps only (26 swaps; hold -1.7 ps at FF). Its netlist
 is that of run 32's synthesis, of the CORDIC text before the last stage was
 read through functions (commit f8308d8); sign-off's rtl check proves the
 final netlist equal to the RTL of this commit. A clean `make` of this commit
@@ -64,7 +60,7 @@ outline; that synthesis has not been taken to a layout.
 
 ## Targets and results
 
-Figures are run 33's unless a row names another run.
+Figures are run 34's unless a row names another run.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -76,19 +72,19 @@ Figures are run 33's unless a row names another run.
 | angle accuracy | against a double-precision SVD | 28 of 28 rows within the check's limits | `model/check_svd.py` |
 | size | about 50,000 cells | 112,285 at run 32's synthesis, 99,325 by sign-off's count (112,291 in all) against its bar of 75,000, of which the chase 22,101, the scalar file 19,003, the lanes 16,248, the register file 16,155 and the CORDIC 9,326 | sign-off's size check; **over** (`signoff/pending`, design review DW2) |
 | placed setup at SS | WNS no worse than -52 ps, on an estimate that tracks the routed result | -75.8 ps on run 32's detailed placement, worst family the lanes' result bus into the scalar file; the clock tree and global route of the same run reach -2.1 ps, so the gate overstates the loss on this placement | `placement_gate.tcl` on run 32; **missed** |
-| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -10.2 ps on 2 of 25,904 endpoints (TNS -16.8 ps), from the sequencer's `owner` through the chase's selects into lane 1's `operand_a_q[8]`; **open** (`signoff/pending`) | sign-off of run 33 |
-| hold at FF | 8 ps uncertainty | -1.7 ps on 5 endpoints at FF in both modes (scan inputs); +10.1 ps at SS, +2.6 ps at TT; **failed** | sign-off of run 33 |
-| slew | 320 ps | no pin over the limit at any corner or mode | sign-off of run 33 |
-| routing, DRC, LVS | clean | 0 router violations (the mending round's route, 6 iterations); sign-off's routing (0 opens, 0 shorts, 0 nets above M7), drc and lvs pass | sign-off of run 33 |
-| static IR drop | within 3% per rail | 1.05% on VDD, 1.08% on VSS, with ideal supplies at the M9 pins | sign-off of run 33 |
-| clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 10 of 10: clock slew at most 31.6 ps at TT; port skew 43.5 ps at SS against 52.1 | sign-off of run 33 |
+| setup at SS, 0.63 V, 100 C with OCV | 1041.6 ps, 30 ps uncertainty | -10.2 ps on 2 of 25,904 endpoints (TNS -16.8 ps), from the sequencer's `owner` through the chase's selects into lane 1's `operand_a_q[8]`; **open** (`signoff/pending`) | sign-off of run 34 |
+| hold at FF | 8 ps uncertainty | +0.26 ps at FF, +5.8 ps at TT, +13.8 ps at SS, in both modes; **met** | sign-off of run 34 |
+| slew | 320 ps | no pin over the limit at any corner or mode | sign-off of run 34 |
+| routing, DRC, LVS | clean | 0 router violations (the mending round's route, 6 iterations); sign-off's routing (0 opens, 0 shorts, 0 nets above M7), drc and lvs pass | sign-off of run 34 |
+| static IR drop | within 3% per rail | 1.05% on VDD, 1.08% on VSS, with ideal supplies at the M9 pins | sign-off of run 34 |
+| clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 10 of 10: clock slew at most 31.6 ps at TT; port skew 43.5 ps at SS against 52.1 | sign-off of run 34 |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement, 53.2% at the final stage | runs 14, 32, 33 |
-| SLVT share | at most 25% of cells | 9.15% | own check `vt_share` on run 33 |
-| hold buffers | under 8% of cell area | 1.31% | own check `hold_buffers` on run 33 |
-| layers | signals M1 to M7, M8 and M9 supply only | no signal net above M7, no supply above M9 | sign-off's routing check on run 33 |
-| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; shift mode setup +4.51 ns at SS, hold at FF as in the functional mode | sign-off of run 33 |
-| power | stated | 83.6 mW at TT with the workload's activity | sign-off of run 33 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: hold at FF (-1.7 ps, 5 endpoints); setup at SS open under its row | sign-off of run 33 |
+| SLVT share | at most 25% of cells | 9.15% | own check `vt_share` on run 34 |
+| hold buffers | under 8% of cell area | 1.31% | own check `hold_buffers` on run 34 |
+| layers | signals M1 to M7, M8 and M9 supply only | no signal net above M7, no supply above M9 | sign-off's routing check on run 34 |
+| port budgets, modes | 470 ps in, 415 ps out; `func` and `shift` | sdc 20 of 20, constrained 19 of 19, exceptions 3 of 3; shift mode setup +4.51 ns at SS, hold at FF as in the functional mode | sign-off of run 34 |
+| power | stated | 83.6 mW at TT with the workload's activity | sign-off of run 34 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup at SS, size and the goals fail under their rows | sign-off of run 34 |
 
 ## Layout of the repository
 
@@ -154,13 +150,13 @@ Closed:
   check's `constrained shift` passes on run 32's stitched database;
 - the four-state simulation (`checks/four_state`, Icarus): no control output
   or control state unknown after reset (`CHECK four_state 0 0 PASS` on this RTL; it fails to build on the RTL before commit f8308d8);
-- CI through global placement and the scan stitch, 29.4 minutes at commit ce00380 on a clean
+- CI through global placement and the scan stitch, 25.4 minutes at commit 5ed0a5b on a clean
   clone with an empty HOME.
 
-On run 33 (run 32's layout after the mending and hold rounds):
+On run 34 (run 32's layout after the mending and hold rounds):
 
-- sign-off's clocks (clock slew at most 31.6 ps at TT), electrical (no
-  pin over the slew limit), routing, drc, lvs, rtl, equiv, gatesim, ir,
+- hold at every corner in both modes; sign-off's clocks (clock slew at most
+  31.6 ps at TT), electrical (no pin over the slew limit), routing, drc, lvs, rtl, equiv, gatesim, ir,
   power, parasitics, corners, sdc, constrained and exceptions;
 - the project's own checks: scan_shift, four_state, vt_share (9.15%),
   hold_buffers (1.31%), outline, port_clock, views_layout, views_func,
@@ -169,13 +165,11 @@ On run 33 (run 32's layout after the mending and hold rounds):
 
 Open, each with its figure:
 
-- Hold at FF: -1.7 ps on 5 of 25,904 endpoints in both modes in the
-  sign-off of run 33 (scan inputs of CORDIC, output-unit and sequencer
-  registers). The hold round's further steps read +0.3 ps on the same
-  database (run 34, its sign-off still running when this was written).
-- Setup at SS: -10.2 ps on 2 of 25,904 endpoints (sign-off of run 33), from
+- Setup at SS: -10.2 ps on 2 of 25,904 endpoints (sign-off of run 34), from
   the sequencer's `owner` register through the chase's selects into lane 1's
   operand registers.
+- Hold at FF passes by 0.26 ps only (a CORDIC register's output into a
+  context memory register's scan input, run 34).
 - Latency 1,776 cycles against 1,320 and interval 888 cycles against 640: the
   SVD program takes 865 slots. Three designs miss the gate (849 and 843 slots
   after the load against 607); cutting the lane work of the chase or of the
@@ -189,10 +183,10 @@ Open, each with its figure:
   takes about 8 hours at eight threads, and the mending round's detailed
   route adds about 50 minutes.
 - The mending round routes its nets again among the finished wires, and such
-  a net reads worse than the tree's or the global route's own: run 33's
-  CORDIC branch net gave its far leaves 190.6 ps of slew at SS where the
-  tree's own route gave 154.5 ps, and the hold round's Vt swaps took back the
-  hold that this cost. Earlier runs found the same for new buffers, clock
+  a net reads worse than the tree's or the global route's own: on runs 33
+  and 34 the CORDIC branch net gave its far leaves 190.6 ps of slew at SS where the
+  tree's own route gave 154.5 ps, and the hold round's 31 Vt swaps took back
+  the hold that this cost (from -19.0 ps at FF to the margin above). Earlier runs found the same for new buffers, clock
   leaves and resized drivers (runs 22, 23, 26).
 - Mutants: four survivors (the test enable of lane 1's control clock gate,
   which the lane's unit bench catches, a Z update of the chase at a rotation
@@ -201,7 +195,7 @@ Open, each with its figure:
   Verification.
 - The placement gate reads -75.8 ps on run 32's placement against -52 ps.
 - The Liberty views leave OCV out; with it the netlist is up to 47.0 ps
-  worse at the ports than the models (run 33's views, at `scan_en`). The FF
+  worse at the ports than the models (run 34's views, at `scan_en`). The FF
   model's clock-to-output arcs take each output's earliest arrival, since
   `write_timing_model` writes max delays only; setup at FF through that
   model is up to 18 ps optimistic (Integration notes).
@@ -213,5 +207,8 @@ Open, each with its figure:
   with nothing to judge; the 60 ps limit on register clock pins is
   sign-off's clocks check, and the flow's stage reports give a typical
   estimate of it.
+- The shift-mode views (`make check-views`, views_shift) read hold -5.0 ps
+  at FF in the shift mode on runs 33 and 34, where sign-off's shift mode
+  reads the functional mode's figure; the difference is not traced.
 - `scan_out` is not compared by the bench, because the stitched netlist drives
   it from the chains while the RTL ties it low.
