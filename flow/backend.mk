@@ -2,7 +2,7 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/drt_retry.tcl flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
 VIEWS = $(FLOW_BUILD)/views
 
-.PHONY: cts route finish eco mend hold-vt views gds
+.PHONY: cts route finish eco mend hold-vt route-repair views gds
 
 # clock tree
 cts: $(FLOW_BUILD)/4_1_cts.odb
@@ -97,9 +97,24 @@ hold-vt: $(FLOW_BUILD)/7_6_final.odb
 $(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold_vt.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,7_5_hold_vt)
 
-$(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_hold_vt.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+# The last routing repair (flow/scripts/7_5_route_repair.tcl), in two sessions
+# without the timer: the router's checker reads the hold round's database, and
+# where it finds a violation the router runs again on the routed database,
+# keeping every wire but those at the violations. A database with no violation
+# passes through with its wires.
+route-repair: $(FLOW_BUILD)/7_5_route_repair.odb
+
+$(FLOW_BUILD)/7_5_route_repair.odb: $(FLOW_BUILD)/7_5_hold_vt.odb flow/scripts/7_5_route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
 	@mkdir -p $(FLOW_LOGS)
-	FINAL_SOURCE=7_5_hold_vt FINAL_NAME=7_6_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_6_final.log 2>&1 || \
+	ROUTE_REPAIR_STEP=check $(FLOW_OPENROAD) flow/scripts/7_5_route_repair.tcl > $(FLOW_LOGS)/7_5_route_check.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/7_5_route_check.log; exit 1)
+	ROUTE_REPAIR_STEP=route $(FLOW_OPENROAD) flow/scripts/7_5_route_repair.tcl > $(FLOW_LOGS)/7_5_route_repair.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/7_5_route_repair.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/7_5_route_repair.txt
+
+$(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_route_repair.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+	@mkdir -p $(FLOW_LOGS)
+	FINAL_SOURCE=7_5_route_repair FINAL_NAME=7_6_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_6_final.log 2>&1 || \
 		(tail -n 20 $(FLOW_LOGS)/7_6_final.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/7_6_final.txt
 
