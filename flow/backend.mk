@@ -11,7 +11,7 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_detail_place.odb flow/scripts/4_1_c
 	$(call flow_stage,4_1_cts)
 
 # routing
-route: $(FLOW_BUILD)/5_2_detail_route.odb
+route: $(FLOW_BUILD)/5_3_route_repair.odb
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scripts/5_1_global_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,5_1_global_route)
@@ -19,10 +19,33 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scripts/5_1_g
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scripts/5_2_detail_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,5_2_detail_route)
 
+# Routing repair (flow/scripts/route_repair.tcl) from database $(1) to $(2), in
+# three sessions without the timer: the router's checker reads the database;
+# where it finds a violation, the router runs again on the routed database,
+# keeping every wire but those at the violations; where that leaves any, the
+# nets that they name lose their wires and are routed again. A database with
+# no violation passes through with its wires.
+ROUTE_REPAIR_SCRIPTS = flow/scripts/route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
+
+define route_repair
+	@mkdir -p $(FLOW_LOGS)
+	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=check $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2)_check.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/$(2)_check.log; exit 1)
+	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=route $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
+	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=reroute $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2)_reroute.log 2>&1 || \
+		(tail -n 20 $(FLOW_LOGS)/$(2)_reroute.log; exit 1)
+	@cat $(FLOW_BUILD)/reports/$(2).txt
+endef
+
+# The routing stage's violations are repaired before fill.
+$(FLOW_BUILD)/5_3_route_repair.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(ROUTE_REPAIR_SCRIPTS)
+	$(call route_repair,5_2_detail_route,5_3_route_repair)
+
 # fill, the routed database's files, the ECO and the final files
 finish: $(FLOW_BUILD)/7_6_final.gds
 
-$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
+$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_3_route_repair.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,6_1_fill)
 
 $(FLOW_BUILD)/6_2_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
@@ -97,20 +120,12 @@ hold-vt: $(FLOW_BUILD)/7_6_final.odb
 $(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold_vt.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,7_5_hold_vt)
 
-# The last routing repair (flow/scripts/7_5_route_repair.tcl), in two sessions
-# without the timer: the router's checker reads the hold round's database, and
-# where it finds a violation the router runs again on the routed database,
-# keeping every wire but those at the violations. A database with no violation
-# passes through with its wires.
+# The last routing repair (flow/scripts/route_repair.tcl), on the hold round's
+# database, before the final files.
 route-repair: $(FLOW_BUILD)/7_5_route_repair.odb
 
-$(FLOW_BUILD)/7_5_route_repair.odb: $(FLOW_BUILD)/7_5_hold_vt.odb flow/scripts/7_5_route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
-	@mkdir -p $(FLOW_LOGS)
-	ROUTE_REPAIR_STEP=check $(FLOW_OPENROAD) flow/scripts/7_5_route_repair.tcl > $(FLOW_LOGS)/7_5_route_check.log 2>&1 || \
-		(tail -n 20 $(FLOW_LOGS)/7_5_route_check.log; exit 1)
-	ROUTE_REPAIR_STEP=route $(FLOW_OPENROAD) flow/scripts/7_5_route_repair.tcl > $(FLOW_LOGS)/7_5_route_repair.log 2>&1 || \
-		(tail -n 20 $(FLOW_LOGS)/7_5_route_repair.log; exit 1)
-	@cat $(FLOW_BUILD)/reports/7_5_route_repair.txt
+$(FLOW_BUILD)/7_5_route_repair.odb: $(FLOW_BUILD)/7_5_hold_vt.odb $(ROUTE_REPAIR_SCRIPTS)
+	$(call route_repair,7_5_hold_vt,7_5_route_repair)
 
 $(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_route_repair.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)
