@@ -476,9 +476,16 @@ Clock tree and routing
    * - detailed route
      - ``5_2_detail_route.tcl``
      - eight threads, pinned, since the router's result depends on the count;
-       the router stops after its 13th iteration, and what it leaves stands
-       until a later detailed route: an ECO route where a round changes a
-       wire, and the routing repair
+       the router stops after its 13th iteration
+   * - routing repair
+     - ``route_repair.tcl``
+     - the router's checker on the whole database; where it finds a
+       violation, the router again on the routed database up to its 16th
+       iteration, every wire kept but those it rips up at the violations;
+       where that leaves any, the signal nets that they name lose their
+       wires and are routed again on their guides, up to the 16th
+       iteration; a database without violations passes through with its
+       wires
    * - fill and final
      - ``6_1_fill.tcl``, ``6_2_final.tcl``
      - plain fillers in each flavour; netlist, DEF and SDC, then the
@@ -505,12 +512,10 @@ Clock tree and routing
        to SLVT, its launching register's leaf to RVT, the next capture
        buffer up to SLVT; a step that costs setup or hold is undone; every
        wire kept
-   * - routing repair
-     - ``7_5_route_repair.tcl``
-     - the router's checker on the whole database; where it finds a
-       violation, the router again on the routed database up to its 16th
-       iteration, every wire kept but those it rips up at the violations;
-       a database without violations passes through with its wires
+   * - last routing repair
+     - ``route_repair.tcl``
+     - as after the detailed route, on the hold round's database, before
+       the final files
 
 The clock tree and global-route stages repair a fifth of the failing
 endpoints because a repair of all of them ran for over an hour on the second
