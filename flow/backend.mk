@@ -20,17 +20,14 @@ $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scri
 	$(call flow_stage,5_2_detail_route)
 
 # Routing repair (flow/scripts/route_repair.tcl) from database $(1) to $(2), in
-# three sessions without the timer: the router's checker reads the database;
-# where it finds a violation, the router runs again on the routed database,
-# keeping every wire but those at the violations; where that leaves any, the
-# nets that they name lose their wires and are routed again. A database with
-# no violation passes through with its wires.
+# two sessions without the timer: the router runs again on the routed
+# database, keeping every wire but those at the violations it finds (with
+# none, it stops after its first iteration); where that leaves any, the nets
+# that they name lose their wires and are routed again.
 ROUTE_REPAIR_SCRIPTS = flow/scripts/route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
 
 define route_repair
 	@mkdir -p $(FLOW_LOGS)
-	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=check $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2)_check.log 2>&1 || \
-		(tail -n 20 $(FLOW_LOGS)/$(2)_check.log; exit 1)
 	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=route $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
 		(tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
 	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=reroute $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2)_reroute.log 2>&1 || \

@@ -1,23 +1,27 @@
-# Routing repair on a routed database, in sessions without the timer
-# (ROUTE_REPAIR_STEP = check, route, then reroute), from the database that
+# Routing repair on a routed database, in two sessions without the timer
+# (ROUTE_REPAIR_STEP = route, then reroute), from the database that
 # ROUTE_REPAIR_SOURCE names to ROUTE_REPAIR_NAME. The routing stage stops after
 # the router's 13th iteration and each ECO route after its 7th, whatever is
 # left, and a round that changes no wire routes nothing; the flow repairs the
 # routing stage's database (5_3_route_repair) and the hold round's
 # (7_5_route_repair), the last before the final files.
-#  check:   the router's own checker reads the whole database, as it is.
-#  route:   a database with no violation passes through with its wires.
-#           Otherwise the router runs again on the routed database: its first
-#           three iterations route only nets without wires (none here) and
-#           keep every other wire, and from the fourth on it rips up and
-#           routes again the nets at each violation, as in any detailed route.
+#  route:   the router runs again on the routed database. Its first iteration
+#           routes only nets without wires (none here), keeps every other
+#           wire and counts the violations; with none it stops there.
+#           Otherwise its second and third do the same, and from the fourth
+#           on it rips up and routes again the nets at each violation, as in
+#           any detailed route.
 #  reroute: where the route left violations, the wires of every signal net
 #           that they name are destroyed, and the router runs again: those
 #           nets are routed afresh on their own guides among the other wires
 #           in its first three iterations, and the violations left are
 #           repaired from the fourth.
 # A violation left after the reroute stays in the stage's report
-# (router_violations), for sign-off's routing check to judge.
+# (router_violations), for sign-off's routing check to judge. The router's
+# checker alone (drt::check_drc) is no gate here: on the whole die it held
+# over 48 GB and was killed out of memory, and in 4 by 4 parts it reported
+# 1,700 markers, most at the edges of its tiles, on run 35's routing stage's
+# database, where the router counted 16.
 set build build/cbf
 foreach name {ROUTE_REPAIR_SOURCE ROUTE_REPAIR_NAME ROUTE_REPAIR_STEP} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -27,14 +31,15 @@ foreach name {ROUTE_REPAIR_SOURCE ROUTE_REPAIR_NAME ROUTE_REPAIR_STEP} {
 set source $::env(ROUTE_REPAIR_SOURCE)
 set stage $::env(ROUTE_REPAIR_NAME)
 set step $::env(ROUTE_REPAIR_STEP)
-if {$step ni {check route reroute}} {
-    error "route repair: ROUTE_REPAIR_STEP is check, route or reroute, not '$step'"
+if {$step ni {route reroute}} {
+    error "route repair: ROUTE_REPAIR_STEP is route or reroute, not '$step'"
 }
 source flow/scripts/stage_report.tcl
 set ::stage_report_timing 0
 set_thread_count 8
 
-# the violations in a report of the router or its checker
+# The violations in the router's report; the session deletes the report
+# before the router runs, so that none is read from an earlier run.
 proc report_violations {file_name} {
     if {![file exists $file_name]} {
         error "route repair: no report $file_name"
@@ -88,6 +93,7 @@ proc route_again {log_name drc_name} {
     }
     # The router stops after its 16th iteration: its 17th would rip up and
     # route again every tile of the die.
+    file delete $build/reports/$drc_name
     source flow/scripts/drt_retry.tcl
     set retries [route_retrying $build/logs/$log_name.log \
         -output_drc $build/reports/$drc_name -droute_end_iter 16 -verbose 1]
@@ -103,32 +109,22 @@ proc route_again {log_name drc_name} {
     return $retries
 }
 
-if {$step eq "check"} {
-    read_db $build/$source.odb
-    file delete $build/reports/${stage}_check.rpt
-    drt::check_drc -output_file $build/reports/${stage}_check.rpt
-    puts "route repair: [report_violations $build/reports/${stage}_check.rpt] violations found by the router's checker on $source"
-    exit
-}
-
 if {$step eq "route"} {
     read_db $build/$source.odb
-    set found [report_violations $build/reports/${stage}_check.rpt]
-    set route_retries 0
-    if {$found == 0} {
-        set violations 0
-        set routed "no: no violation found"
-    } else {
-        set route_retries [route_again $stage ${stage}_drc.rpt]
-        set violations [report_violations $build/reports/${stage}_drc.rpt]
-        set routed "yes: $found violations found"
-        puts "route repair: $violations violations left by the router"
+    set route_retries [route_again $stage ${stage}_drc.rpt]
+    set violations [report_violations $build/reports/${stage}_drc.rpt]
+    # the count after the router's first iteration, from its log
+    set log [open $build/logs/$stage.log]
+    set text [read $log]
+    close $log
+    if {![regexp {Start 0th optimization iteration.*?Number of violations = (\d+)} $text -> found]} {
+        error "route repair: no count of the first iteration in $build/logs/$stage.log"
     }
+    puts "route repair: $found violations found, $violations left by the router"
     # The database is written before any extraction. The figures go to the
     # reroute session too, as a Tcl dictionary.
     set report [list \
-        checker_violations $found \
-        routed_again $routed \
+        violations_found $found \
         route_retries $route_retries \
         route_violations $violations \
         rerouted_nets none \
