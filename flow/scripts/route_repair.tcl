@@ -18,10 +18,12 @@
 #           repaired from the fourth.
 # A violation left after the reroute stays in the stage's report
 # (router_violations), for sign-off's routing check to judge. The router's
-# checker alone (drt::check_drc) is no gate here: on the whole die it held
-# over 48 GB and was killed out of memory, and in 4 by 4 parts it reported
-# 1,700 markers, most at the edges of its tiles, on run 35's routing stage's
-# database, where the router counted 16.
+# checker alone (drt::check_drc) is no gate here. On run 35's routing
+# stage's database, where the router counted 16 violations, the checker held
+# over 48 GB on the whole die and was killed out of memory; taken in 4 by 4
+# parts, it reported 1,967 markers in the first 12 parts (1,229 of them
+# Lef58EolKeepOut), and sign-off's manual has the bare checker report false
+# markers at its tiles' edges.
 set build build/cbf
 foreach name {ROUTE_REPAIR_SOURCE ROUTE_REPAIR_NAME ROUTE_REPAIR_STEP} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
