@@ -479,13 +479,12 @@ Clock tree and routing
        the router stops after its 13th iteration
    * - routing repair
      - ``route_repair.tcl``
-     - the router's checker on the whole database; where it finds a
-       violation, the router again on the routed database up to its 16th
-       iteration, every wire kept but those it rips up at the violations;
-       where that leaves any, the signal nets that they name lose their
-       wires and are routed again on their guides, up to the 16th
-       iteration; a database without violations passes through with its
-       wires
+     - for each violation in the router's report of the last detailed
+       route, the signal net with the fewest pins among those it names
+       loses its wires; the router then runs on the routed database with
+       its stored access points, routes those nets afresh on their guides
+       and repairs what is left up to its 16th iteration; a database
+       without violations passes through with its wires
    * - fill and final
      - ``6_1_fill.tcl``, ``6_2_final.tcl``
      - plain fillers in each flavour; netlist, DEF and SDC, then the
@@ -514,8 +513,9 @@ Clock tree and routing
        wire kept
    * - last routing repair
      - ``route_repair.tcl``
-     - as after the detailed route, on the hold round's database, before
-       the final files
+     - as after the detailed route, on the hold round's database, for the
+       violations of the last detailed route before it, before the final
+       files
 
 The clock tree and global-route stages repair a fifth of the failing
 endpoints because a repair of all of them ran for over an hour on the second

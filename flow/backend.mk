@@ -19,25 +19,23 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scripts/5_1_g
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scripts/5_2_detail_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,5_2_detail_route)
 
-# Routing repair (flow/scripts/route_repair.tcl) from database $(1) to $(2), in
-# two sessions without the timer: the router runs again on the routed
-# database, keeping every wire but those at the violations it finds (with
-# none, it stops after its first iteration); where that leaves any, the nets
-# that they name lose their wires and are routed again.
+# Routing repair (flow/scripts/route_repair.tcl) from database $(1) to $(2), in a
+# session without the timer: of the signal nets at each violation in the
+# newest of the router's reports $(3), the one with the fewest pins loses its
+# wires, and the router runs on the routed database with its stored access
+# points. A database with no violation passes through with its wires.
 ROUTE_REPAIR_SCRIPTS = flow/scripts/route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
 
 define route_repair
 	@mkdir -p $(FLOW_LOGS)
-	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=route $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
+	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_DRC="$(3)" $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
 		(tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
-	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_STEP=reroute $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2)_reroute.log 2>&1 || \
-		(tail -n 20 $(FLOW_LOGS)/$(2)_reroute.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/$(2).txt
 endef
 
 # The routing stage's violations are repaired before fill.
 $(FLOW_BUILD)/5_3_route_repair.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(ROUTE_REPAIR_SCRIPTS)
-	$(call route_repair,5_2_detail_route,5_3_route_repair)
+	$(call route_repair,5_2_detail_route,5_3_route_repair,5_2_route_drc.rpt)
 
 # fill, the routed database's files, the ECO and the final files
 finish: $(FLOW_BUILD)/7_6_final.gds
@@ -122,7 +120,7 @@ $(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold
 route-repair: $(FLOW_BUILD)/7_5_route_repair.odb
 
 $(FLOW_BUILD)/7_5_route_repair.odb: $(FLOW_BUILD)/7_5_hold_vt.odb $(ROUTE_REPAIR_SCRIPTS)
-	$(call route_repair,7_5_hold_vt,7_5_route_repair)
+	$(call route_repair,7_5_hold_vt,7_5_route_repair,5_3_route_repair_drc.rpt 7_1_eco_route_drc.rpt 7_3_mend_route_drc.rpt)
 
 $(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_route_repair.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)

@@ -1,69 +1,69 @@
-# Routing repair on a routed database, in two sessions without the timer
-# (ROUTE_REPAIR_STEP = route, then reroute), from the database that
-# ROUTE_REPAIR_SOURCE names to ROUTE_REPAIR_NAME. The routing stage stops after
-# the router's 13th iteration and each ECO route after its 7th, whatever is
-# left, and a round that changes no wire routes nothing; the flow repairs the
-# routing stage's database (5_3_route_repair) and the hold round's
-# (7_5_route_repair), the last before the final files.
-#  route:   the router runs again on the routed database. Its first iteration
-#           routes only nets without wires (none here), keeps every other
-#           wire and counts the violations; with none it stops there.
-#           Otherwise its second and third do the same, and from the fourth
-#           on it rips up and routes again the nets at each violation, as in
-#           any detailed route.
-#  reroute: where the route left violations, the wires of every signal net
-#           that they name are destroyed, and the router runs again: those
-#           nets are routed afresh on their own guides among the other wires
-#           in its first three iterations, and the violations left are
-#           repaired from the fourth.
-# A violation left after the reroute stays in the stage's report
-# (router_violations), for sign-off's routing check to judge. The router's
-# checker alone (drt::check_drc) is no gate here. On run 35's routing
-# stage's database, where the router counted 16 violations, the checker held
-# over 48 GB on the whole die and was killed out of memory; taken in 4 by 4
-# parts, it reported 1,967 markers in the first 12 parts (1,229 of them
-# Lef58EolKeepOut), and sign-off's manual has the bare checker report false
-# markers at its tiles' edges.
+# Routing repair on a routed database, in a session without the timer, from
+# the database that ROUTE_REPAIR_SOURCE names to ROUTE_REPAIR_NAME. The
+# routing stage stops after the router's 13th iteration and each ECO route
+# after its 7th, whatever is left, and a round that changes no wire routes
+# nothing; the flow repairs the routing stage's database (5_3_route_repair)
+# and the hold round's (7_5_route_repair), the last before the final files.
+#
+# The violations are those of the router's report of the last detailed route
+# that wrote the source's wires: the newest of the reports that
+# ROUTE_REPAIR_DRC names (in build/cbf/reports). A database with none passes
+# through with its wires. Otherwise, of the signal nets that each violation
+# names, the one with the fewest pins loses its wires, and the router runs
+# on the routed database with the access points that its earlier runs
+# stored: its first three iterations route those nets afresh on their own
+# guides among the other wires, and from the fourth on it rips up and routes
+# again the nets at each violation left, up to its 16th iteration (its 17th
+# would rip up and route again every tile of the die). The count that it
+# leaves is the stage report's router_violations, and its report is the
+# stage's (${name}_drc.rpt), empty where nothing was routed.
+#
+# On run 35's routing stage's database (16 violations), the router run again
+# on the whole database with its access points computed afresh went to 177
+# violations in its first iteration and left 60; and the router's checker
+# alone (drt::check_drc) held over 48 GB on the whole die and was killed out
+# of memory, and in 4 by 4 parts reported 1,967 markers in its first 12
+# parts (sign-off's manual has the bare checker report false markers at its
+# tiles' edges), so neither serves here.
 set build build/cbf
-foreach name {ROUTE_REPAIR_SOURCE ROUTE_REPAIR_NAME ROUTE_REPAIR_STEP} {
+foreach name {ROUTE_REPAIR_SOURCE ROUTE_REPAIR_NAME ROUTE_REPAIR_DRC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "route repair: $name is not set"
     }
 }
 set source $::env(ROUTE_REPAIR_SOURCE)
 set stage $::env(ROUTE_REPAIR_NAME)
-set step $::env(ROUTE_REPAIR_STEP)
-if {$step ni {route reroute}} {
-    error "route repair: ROUTE_REPAIR_STEP is route or reroute, not '$step'"
-}
 source flow/scripts/stage_report.tcl
 set ::stage_report_timing 0
 set_thread_count 8
 
-# The violations in the router's report; the session deletes the report
-# before the router runs, so that none is read from an earlier run.
-proc report_violations {file_name} {
-    if {![file exists $file_name]} {
-        error "route repair: no report $file_name"
+# the source's report: the newest of the candidates
+set source_drc ""
+foreach name $::env(ROUTE_REPAIR_DRC) {
+    set file_name $build/reports/$name
+    if {[file exists $file_name] && ($source_drc eq "" || [file mtime $file_name] > [file mtime $source_drc])} {
+        set source_drc $file_name
     }
-    set violations 0
+}
+if {$source_drc eq ""} {
+    error "route repair: none of the router's reports $::env(ROUTE_REPAIR_DRC) is in $build/reports"
+}
+puts "route repair: violations from $source_drc"
+
+# each violation of a report with the signal nets that it names
+proc report_violations {file_name} {
+    set block [ord::get_db_block]
+    set violations {}
     set drc [open $file_name]
     while {[gets $drc line] >= 0} {
         if {[string match "violation type:*" $line]} {
-            incr violations
+            lappend violations [list [string trim [string range $line 15 end]] {}]
+            continue
         }
-    }
-    close $drc
-    return $violations
-}
-
-# the signal nets that a report's violations name
-proc report_nets {file_name} {
-    set block [ord::get_db_block]
-    set nets [dict create]
-    set drc [open $file_name]
-    while {[gets $drc line] >= 0} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {![llength $violations]} {
+                error "route repair: net $name before any violation in $file_name"
+            }
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 set net [$block findNet [string map {\\/ /} $name]]
@@ -72,20 +72,53 @@ proc report_nets {file_name} {
                 error "route repair: net $name of $file_name is not in the database"
             }
             if {[$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
+                lset violations end 1 [concat [lindex $violations end 1] [list $net]]
             }
         }
     }
     close $drc
-    return $nets
+    return $violations
 }
 
-# Fillers carry no signal shape; a database that has them loses them before
-# the route, as in the ECO route, and has them placed again after.
-proc route_again {log_name drc_name} {
-    global build
+read_db $build/$source.odb
+set block [ord::get_db_block]
+set found [report_violations $source_drc]
+puts "route repair: [llength $found] violations in $source_drc"
+
+set route_retries 0
+set rerouted {}
+set violations 0
+file delete $build/reports/${stage}_drc.rpt
+if {![llength $found]} {
+    close [open $build/reports/${stage}_drc.rpt w]
+} else {
+    foreach violation $found {
+        lassign $violation type nets
+        set chosen ""
+        foreach net $nets {
+            set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+            if {$chosen eq "" || $pins < $chosen_pins} {
+                set chosen $net
+                set chosen_pins $pins
+            }
+        }
+        if {$chosen eq ""} {
+            puts "route repair: $type names no signal net; the router takes it as it finds it"
+            continue
+        }
+        if {[lsearch -exact $rerouted [$chosen getName]] < 0} {
+            lappend rerouted [$chosen getName]
+            if {[$chosen getWire] ne "NULL"} {
+                odb::dbWire_destroy [$chosen getWire]
+            }
+            puts "route repair: $type: wires of [$chosen getName] ($chosen_pins pins) destroyed"
+        }
+    }
+
+    # Fillers carry no signal shape; they leave before the route, as in the
+    # ECO route, and are placed again after.
     set fillers 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    foreach inst [$block getInsts] {
         if {[string match FILLER* [[$inst getMaster] getName]]} {
             incr fillers
         }
@@ -93,12 +126,13 @@ proc route_again {log_name drc_name} {
     if {$fillers} {
         remove_fillers
     }
-    # The router stops after its 16th iteration: its 17th would rip up and
-    # route again every tile of the die.
-    file delete $build/reports/$drc_name
     source flow/scripts/drt_retry.tcl
-    set retries [route_retrying $build/logs/$log_name.log \
-        -output_drc $build/reports/$drc_name -droute_end_iter 16 -verbose 1]
+    set route_retries [route_retrying $build/logs/$stage.log \
+        -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 16 -no_pin_access -verbose 1]
+    if {![file exists $build/reports/${stage}_drc.rpt]} {
+        error "route repair: the router wrote no report"
+    }
+    set violations [llength [report_violations $build/reports/${stage}_drc.rpt]]
     if {$fillers} {
         set masters {}
         foreach flavour {L R SL} {
@@ -108,60 +142,12 @@ proc route_again {log_name drc_name} {
         check_placement
         global_connect
     }
-    return $retries
+    puts "route repair: [llength $found] violations found, [llength $rerouted] nets routed again, $violations violations left"
 }
 
-if {$step eq "route"} {
-    read_db $build/$source.odb
-    set route_retries [route_again $stage ${stage}_drc.rpt]
-    set violations [report_violations $build/reports/${stage}_drc.rpt]
-    # the count after the router's first iteration, from its log
-    set log [open $build/logs/$stage.log]
-    set text [read $log]
-    close $log
-    if {![regexp {Start 0th optimization iteration.*?Number of violations = (\d+)} $text -> found]} {
-        error "route repair: no count of the first iteration in $build/logs/$stage.log"
-    }
-    puts "route repair: $found violations found, $violations left by the router"
-    # The database is written before any extraction. The figures go to the
-    # reroute session too, as a Tcl dictionary.
-    set report [list \
-        violations_found $found \
-        route_retries $route_retries \
-        route_violations $violations \
-        rerouted_nets none \
-        router_violations $violations]
-    set out [open $build/reports/${stage}_route.dict w]
-    puts $out $report
-    close $out
-    save_stage $stage $report
-    exit
-}
-
-# reroute
-set in [open $build/reports/${stage}_route.dict]
-set report [read $in]
-close $in
-if {![dict exists $report route_violations]} {
-    error "route repair: no route_violations in $build/reports/${stage}_route.dict"
-}
-if {[dict get $report route_violations] == 0} {
-    puts "route repair: no violation left by the route, nothing to route again"
-    exit
-}
-read_db $build/$stage.odb
-set block [ord::get_db_block]
-set nets [report_nets $build/reports/${stage}_drc.rpt]
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "route repair: wires of $name destroyed"
-}
-set reroute_retries [route_again ${stage}_reroute ${stage}_reroute_drc.rpt]
-set violations [report_violations $build/reports/${stage}_reroute_drc.rpt]
-puts "route repair: $violations violations left after the reroute"
-dict set report rerouted_nets [dict size $nets]
-dict set report route_retries [expr {[dict get $report route_retries] + $reroute_retries}]
-dict set report router_violations $violations
-save_stage $stage $report
+# The database is written before any extraction.
+save_stage $stage [list \
+    violations_found [llength $found] \
+    rerouted_nets [llength $rerouted] \
+    route_retries $route_retries \
+    router_violations $violations]

@@ -119,11 +119,11 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make cases` | writes the bench cases |
 | `make place` | synthesis through detailed placement in `build/cbf/` |
 | `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
-| `make cts`, `make route` | the clock tree; global and detailed routing, then the routing repair (`5_3_route_repair`): the router's checker on the whole database and, where it finds a violation, the router again on the routed database, then, where violations are left, the nets that they name routed afresh |
+| `make cts`, `make route` | the clock tree; global and detailed routing, then the routing repair (`5_3_route_repair`): at each violation that the router left, the net with the fewer pins loses its wires and the router runs again on the routed database with its stored access points, up to its 16th iteration |
 | `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`), the last routing repair (`make route-repair`) and the final database `7_6_final` with its GDS |
 | `make mend` | the mending round on `7_2_final` and its extraction: a leaf buffer beside each register whose clock pin is over 50 ps on the typical estimate, the largest drive for each driver of a pin over the slew limit at SS, a split of each net of 24 loads or more on a failing setup path; only the changed cells' nets are routed again; gives `7_4_final` |
 | `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF, step by step, its register's leaf and that leaf's parent to SLVT, its launching register to RVT, the parent's parent to SLVT, its launching register's leaf to RVT, the next capture buffer up to SLVT, a step undone where it costs setup or hold; gives `7_5_hold_vt` and, through the routing repair, `7_6_final` |
-| `make route-repair` | the routing repair of `make route` on `7_5_hold_vt`, the last before the final files; the count left is the stage report's `router_violations` (`build/cbf/reports/7_5_route_repair.txt`) |
+| `make route-repair` | the routing repair of `make route` on `7_5_hold_vt`, for the violations of the last detailed route before it, the last repair before the final files; the count left is the stage report's `router_violations` (`build/cbf/reports/7_5_route_repair.txt`) |
 | `make eco2` | gone: a second Vt round of `7_1_eco.tcl` on `7_2_final`, which this layout does not need; it runs at commit e2e1903 |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
