@@ -476,15 +476,9 @@ Clock tree and routing
    * - detailed route
      - ``5_2_detail_route.tcl``
      - eight threads, pinned, since the router's result depends on the count;
-       the router stops after its 13th iteration
-   * - routing repair
-     - ``route_repair.tcl``
-     - for each violation in the router's report of the last detailed
-       route, the signal net with the fewest pins among those it names
-       loses its wires; the router then runs on the routed database with
-       its stored access points, routes those nets afresh on their guides
-       and repairs what is left up to its 16th iteration; a database
-       without violations passes through with its wires
+       the router stops after its 13th iteration, and what it leaves stands
+       until a later detailed route (an ECO route, where a round changes a
+       wire); the flow has no repair of its own for it (run 35)
    * - fill and final
      - ``6_1_fill.tcl``, ``6_2_final.tcl``
      - plain fillers in each flavour; netlist, DEF and SDC, then the
@@ -511,11 +505,6 @@ Clock tree and routing
        to SLVT, its launching register's leaf to RVT, the next capture
        buffer up to SLVT; a step that costs setup or hold is undone; every
        wire kept
-   * - last routing repair
-     - ``route_repair.tcl``
-     - as after the detailed route, on the hold round's database, for the
-       violations of the last detailed route before it, before the final
-       files
 
 The clock tree and global-route stages repair a fifth of the failing
 endpoints because a repair of all of them ran for over an hour on the second

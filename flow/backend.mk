@@ -2,7 +2,7 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 BACKEND_SHELL_SCRIPTS = $(FLOW_COMMON) flow/scripts/drt_retry.tcl flow/scripts/4_clock_report.tcl flow/scripts/lane_skew.tcl flow/scripts/buffer_chains.tcl flow/scripts/tie_cells.tcl flow/scripts/clock_arrival.tcl flow/scripts/capture_skew.tcl
 VIEWS = $(FLOW_BUILD)/views
 
-.PHONY: cts route finish eco mend hold-vt route-repair views gds
+.PHONY: cts route finish eco mend hold-vt views gds
 
 # clock tree
 cts: $(FLOW_BUILD)/4_1_cts.odb
@@ -11,7 +11,7 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_4_detail_place.odb flow/scripts/4_1_c
 	$(call flow_stage,4_1_cts)
 
 # routing
-route: $(FLOW_BUILD)/5_3_route_repair.odb
+route: $(FLOW_BUILD)/5_2_detail_route.odb
 
 $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scripts/5_1_global_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,5_1_global_route)
@@ -19,28 +19,10 @@ $(FLOW_BUILD)/5_1_global_route.odb: $(FLOW_BUILD)/4_1_cts.odb flow/scripts/5_1_g
 $(FLOW_BUILD)/5_2_detail_route.odb: $(FLOW_BUILD)/5_1_global_route.odb flow/scripts/5_2_detail_route.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,5_2_detail_route)
 
-# Routing repair (flow/scripts/route_repair.tcl) from database $(1) to $(2), in a
-# session without the timer: of the signal nets at each violation in the
-# newest of the router's reports $(3), the one with the fewest pins loses its
-# wires, and the router runs on the routed database with its stored access
-# points. A database with no violation passes through with its wires.
-ROUTE_REPAIR_SCRIPTS = flow/scripts/route_repair.tcl flow/scripts/drt_retry.tcl flow/scripts/stage_report.tcl
-
-define route_repair
-	@mkdir -p $(FLOW_LOGS)
-	ROUTE_REPAIR_SOURCE=$(1) ROUTE_REPAIR_NAME=$(2) ROUTE_REPAIR_DRC="$(3)" $(FLOW_OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_LOGS)/$(2).log 2>&1 || \
-		(tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1)
-	@cat $(FLOW_BUILD)/reports/$(2).txt
-endef
-
-# The routing stage's violations are repaired before fill.
-$(FLOW_BUILD)/5_3_route_repair.odb: $(FLOW_BUILD)/5_2_detail_route.odb $(ROUTE_REPAIR_SCRIPTS)
-	$(call route_repair,5_2_detail_route,5_3_route_repair,5_2_route_drc.rpt)
-
 # fill, the routed database's files, the ECO and the final files
 finish: $(FLOW_BUILD)/7_6_final.gds
 
-$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_3_route_repair.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
+$(FLOW_BUILD)/6_1_fill.odb: $(FLOW_BUILD)/5_2_detail_route.odb flow/scripts/6_1_fill.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,6_1_fill)
 
 $(FLOW_BUILD)/6_2_final.odb: $(FLOW_BUILD)/6_1_fill.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
@@ -115,16 +97,9 @@ hold-vt: $(FLOW_BUILD)/7_6_final.odb
 $(FLOW_BUILD)/7_5_hold_vt.odb: $(FLOW_BUILD)/7_4_final.odb flow/scripts/7_5_hold_vt.tcl $(BACKEND_SHELL_SCRIPTS)
 	$(call flow_stage,7_5_hold_vt)
 
-# The last routing repair (flow/scripts/route_repair.tcl), on the hold round's
-# database, before the final files.
-route-repair: $(FLOW_BUILD)/7_5_route_repair.odb
-
-$(FLOW_BUILD)/7_5_route_repair.odb: $(FLOW_BUILD)/7_5_hold_vt.odb $(ROUTE_REPAIR_SCRIPTS)
-	$(call route_repair,7_5_hold_vt,7_5_route_repair,5_3_route_repair_drc.rpt 7_1_eco_route_drc.rpt 7_3_mend_route_drc.rpt)
-
-$(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_route_repair.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
+$(FLOW_BUILD)/7_6_final.odb: $(FLOW_BUILD)/7_5_hold_vt.odb flow/scripts/6_2_final.tcl $(BACKEND_SHELL_SCRIPTS)
 	@mkdir -p $(FLOW_LOGS)
-	FINAL_SOURCE=7_5_route_repair FINAL_NAME=7_6_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_6_final.log 2>&1 || \
+	FINAL_SOURCE=7_5_hold_vt FINAL_NAME=7_6_final $(FLOW_OPENROAD) flow/scripts/6_2_final.tcl > $(FLOW_LOGS)/7_6_final.log 2>&1 || \
 		(tail -n 20 $(FLOW_LOGS)/7_6_final.log; exit 1)
 	@cat $(FLOW_BUILD)/reports/7_6_final.txt
 

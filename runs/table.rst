@@ -312,6 +312,15 @@ of each run gives its cause and its outcome.
      - 0
      - 0 router violations
      - 15,164
+   * - :doc:`35_clean_make_route`
+     - a clean make of commit 6ab84b2 through the detailed route, then two scratch repairs of its router's leftover violations (neither kept)
+     - 124,862 at global route
+     - -7.0 global route
+     - -19.7 global route
+     - +10.0 global route
+     - 0
+     - 16 router violations after the 13th iteration (60 and 341 after the two repairs)
+     - 15,189
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

@@ -20,9 +20,8 @@ set_thread_count 8
 # 31 were left at the 13th, and the 14th, the router's first on its
 # stubborn tiles, grew past the machine's 47 GB at eight threads and was
 # killed (anon-rss 46.7 GiB). The database is written after the first pass;
-# a second pass at four threads (DRT_SECOND_PASS=1) can take what is left.
-# Without it, the routing repair (route_repair.tcl, 5_3_route_repair) takes
-# what the first pass leaves.
+# a second pass at four threads (DRT_SECOND_PASS=1) can take what is left,
+# and the ECO round routes its own changes.
 if {!$from_pass1} {
     detailed_route \
         -output_drc $build/reports/5_2_route_drc.rpt \

@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
-open_stage $build/5_3_route_repair.odb
+open_stage $build/5_2_detail_route.odb
 set block [ord::get_db_block]
 
 # Plain fillers only, in each flavour, since a gap takes the implant of the

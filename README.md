@@ -32,7 +32,7 @@ this commit, gives:
 
     SIGNOFF OPEN cbf (not signed off): 25 passed; open: size, slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Everything that fails is on `signoff/pending`: setup at SS, -10.2 ps on 2 of
+Everything that fails on run 34 is on `signoff/pending`: setup at SS, -10.2 ps on 2 of
 25,904 endpoints (the sequencer's `owner` through the chase's selects into
 lane 1's operand registers), the size (99,325 cells against 75,000) and the
 interval and latency goals. Hold passes at every corner in both modes
@@ -56,7 +56,9 @@ is that of run 32's synthesis, of the CORDIC text before the last stage was
 read through functions (commit f8308d8); sign-off's rtl check proves the
 final netlist equal to the RTL of this commit. A clean `make` of this commit
 synthesizes that text to 112,133 cells (run 32's: 112,285), within the fixed
-outline; that synthesis has not been taken to a layout.
+outline; run 35 took that synthesis through the detailed route, whose router
+left 16 violations, four of them in the scalar file that stay to the final
+database and fail sign-off's routing check there (`signoff/pending`).
 
 ## Targets and results
 
@@ -76,6 +78,7 @@ Figures are run 34's unless a row names another run.
 | hold at FF | 8 ps uncertainty | +0.26 ps at FF, +5.8 ps at TT, +13.8 ps at SS, in both modes; **met** | sign-off of run 34 |
 | slew | 320 ps | no pin over the limit at any corner or mode | sign-off of run 34 |
 | routing, DRC, LVS | clean | 0 router violations (the mending round's route, 6 iterations); sign-off's routing (0 opens, 0 shorts, 0 nets above M7), drc and lvs pass | sign-off of run 34 |
+| routing on a clean make | clean | 16 router violations after the detailed route of this commit's synthesis; four routing items fail sign-off on a clean `make signoff` of commit 6ab84b2; **missed** (`signoff/pending`) | run 35 |
 | static IR drop | within 3% per rail | 1.05% on VDD, 1.08% on VSS, with ideal supplies at the M9 pins | sign-off of run 34 |
 | clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 10 of 10: clock slew at most 31.6 ps at TT; port skew 43.5 ps at SS against 52.1 | sign-off of run 34 |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement, 53.2% at the final stage | runs 14, 32, 33 |
@@ -119,11 +122,10 @@ The README's picture is drawn by `make picture`, which also needs ImageMagick.
 | `make cases` | writes the bench cases |
 | `make place` | synthesis through detailed placement in `build/cbf/` |
 | `make placement-gate` | times the placed database on the fitted global-route estimate with an ideal clock, lists the failing path families and fails above -52 ps |
-| `make cts`, `make route` | the clock tree; global and detailed routing, then the routing repair (`5_3_route_repair`): at each violation that the router left, the net with the fewer pins loses its wires and the router runs again on the routed database with its stored access points, up to its 16th iteration |
-| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`), the last routing repair (`make route-repair`) and the final database `7_6_final` with its GDS |
+| `make cts`, `make route` | the clock tree; global and detailed routing |
+| `make finish` | fill, the routed database's files and extraction, the ECO round (Vt swaps for setup, in place, with every wire kept; a database that meets setup and hold passes unchanged) and its final database `7_2_final`, then the mending round (`make mend`) with its final database `7_4_final`, then the hold round (`make hold-vt`) and the final database `7_6_final` with its GDS |
 | `make mend` | the mending round on `7_2_final` and its extraction: a leaf buffer beside each register whose clock pin is over 50 ps on the typical estimate, the largest drive for each driver of a pin over the slew limit at SS, a split of each net of 24 loads or more on a failing setup path; only the changed cells' nets are routed again; gives `7_4_final` |
-| `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF, step by step, its register's leaf and that leaf's parent to SLVT, its launching register to RVT, the parent's parent to SLVT, its launching register's leaf to RVT, the next capture buffer up to SLVT, a step undone where it costs setup or hold; gives `7_5_hold_vt` and, through the routing repair, `7_6_final` |
-| `make route-repair` | the routing repair of `make route` on `7_5_hold_vt`, for the violations of the last detailed route before it, the last repair before the final files; the count left is the stage report's `router_violations` (`build/cbf/reports/7_5_route_repair.txt`) |
+| `make hold-vt` | hold by Vt swaps on `7_4_final` and its extraction, every wire kept: for each endpoint missing hold at FF, step by step, its register's leaf and that leaf's parent to SLVT, its launching register to RVT, the parent's parent to SLVT, its launching register's leaf to RVT, the next capture buffer up to SLVT, a step undone where it costs setup or hold; gives `7_6_final` |
 | `make eco2` | gone: a second Vt round of `7_1_eco.tcl` on `7_2_final`, which this layout does not need; it runs at commit e2e1903 |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS and at FF (each written in a session with only its corner), netlist, SPEF, SDC |
 | `make signoff` | every result from the committed files to the views, then `signoff run signoff/cbf.toml` and the project's own checks with their bad-input runs |
@@ -178,9 +180,19 @@ Open, each with its figure:
 - The block has 112,285 cells at run 32's synthesis (99,325 by sign-off's
   count, against its bar of 75,000 for a plan of 50,000); the chase
   (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- The layout's netlist is run 32's synthesis of the CORDIC text before commit
-  f8308d8; a clean `make` synthesizes this commit's text (112,133 cells),
-  and that synthesis has not been taken to a layout. A clean `make signoff`
+- Routing on a clean `make`: the detailed route of this commit's synthesis
+  (run 35) stops after the router's 13th iteration with 16 violations, and
+  the flow repairs none of its own. On the final database of a clean
+  `make signoff` of commit 6ab84b2, sign-off's routing check fails on the two
+  places in the scalar file that run 35's report names: three
+  Lef58EolKeepOut markers on M2 (148.27, 104.33 um) and three on M4
+  (148.60, 102.96 um), one Lef58SpacingEndOfLine on M2, and one more item,
+  taken as Lef58SpacingEndOfLine on M4 from run 35's report; all four are on
+  `signoff/pending`. Two repairs by routing again on run 35's database left
+  60 and 341 violations, and neither is in the flow (run 35).
+- The layout of run 34 has run 32's synthesis of the CORDIC text before
+  commit f8308d8 for its netlist; this commit's synthesis was taken only as
+  far as the detailed route (run 35). A clean `make signoff`
   takes about 8 hours at eight threads, and the mending round's detailed
   route adds about 50 minutes.
 - The mending round routes its nets again among the finished wires, and such
