@@ -476,9 +476,10 @@ Clock tree and routing
    * - detailed route
      - ``5_2_detail_route.tcl``
      - eight threads, pinned, since the router's result depends on the count;
-       the router stops after its 13th iteration, and what it leaves stands
-       until a later detailed route (an ECO route, where a round changes a
-       wire); the flow has no repair of its own for it (run 35)
+       one call of the router, to its 16th iteration at most; with any
+       violation left the stage fails and writes
+       ``5_2_detail_route_unclean.odb`` for reading, and so does a round's
+       route (``7_1_eco_route.tcl``, also to its 16th iteration at most)
    * - fill and final
      - ``6_1_fill.tcl``, ``6_2_final.tcl``
      - plain fillers in each flavour; netlist, DEF and SDC, then the

@@ -1,60 +1,23 @@
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
-# DRT_FROM_PASS1=1 starts from the first pass's database, in a process of
-# its own: in run 25 the second pass, in the process that had run the
-# first, was killed out of memory as well (anon-rss 46.7 GiB at four
-# threads).
-set from_pass1 [expr {[info exists ::env(DRT_FROM_PASS1)] && $::env(DRT_FROM_PASS1) eq "1"}]
-if {$from_pass1} {
-    open_stage $build/5_2_detail_route_pass1.odb
-} else {
-    open_stage $build/5_1_global_route.odb
-}
+open_stage $build/5_1_global_route.odb
 set block [ord::get_db_block]
 
 # The thread count is pinned, since the router's result depends on it.
 set_thread_count 8
-# The first pass stops after the router's 13th iteration. In run 21 it
-# reached 2 violations at its 14th and held them through its 19th, at
-# about 1.5 minutes an iteration. In run 25 (resistance-aware global route)
-# 31 were left at the 13th, and the 14th, the router's first on its
-# stubborn tiles, grew past the machine's 47 GB at eight threads and was
-# killed (anon-rss 46.7 GiB). The database is written after the first pass;
-# a second pass at four threads (DRT_SECOND_PASS=1) can take what is left,
-# and the ECO round routes its own changes.
-if {!$from_pass1} {
-    detailed_route \
-        -output_drc $build/reports/5_2_route_drc.rpt \
-        -droute_end_iter 13 \
-        -verbose 1
-    write_db $build/5_2_detail_route_pass1.odb
-}
-set_thread_count 4
-# From the first pass's database, the router takes the access points that the
-# first pass stored rather than computing them again among its wires. Either
-# way, in run 25 a scan flop's SE pin stopped the router at the end of its
-# first iteration (DRT-1231): see drt_retry.tcl.
-set pass2_args {}
-if {$from_pass1} {
-    lappend pass2_args -no_pin_access
-}
-# The second pass runs only with DRT_SECOND_PASS=1; otherwise the first
-# pass's route is the stage's. In run 25 (run 26 record) the second pass took
-# its first two iterations at 25 minutes each (every tile again, at four
-# threads), went from 31 to 21 violations by its 6th, and its 7th, on
-# stubborn tiles, held 44.6 GB at four threads and had not ended after 25
-# minutes, with up to nine more to come; it was stopped.
-set route_retries 0
-if {![info exists ::env(DRT_SECOND_PASS)] || $::env(DRT_SECOND_PASS) ne "1"} {
-    puts "second pass not run (DRT_SECOND_PASS=1 runs it): the first pass's route stands"
-} else {
-    source flow/scripts/drt_retry.tcl
-    set route_retries [route_retrying $build/logs/5_2_detail_route.log \
-        -output_drc $build/reports/5_2_route_drc.rpt \
-        -droute_end_iter 17 \
-        -verbose 1 {*}$pass2_args]
-}
-set_thread_count 8
+# One call of the router, from the global route to its 16th iteration; it
+# stops earlier once no violation is left. The router keeps its access
+# points and its markers only within one call: started again on a routed
+# database, in a call of its own, it stops with DRT-1231 on a scan flop's
+# SE pin that no change touched, and the retry (drt_retry.tcl) routes that
+# pin's scan enable leaf net again among the finished wires. After the 13th
+# iteration, the 14th takes the 13th's costs, the 15th and 16th raise the
+# cost of fixed shapes and run on the tiles around the violations that are
+# left; the 17th would rip up and route every tile again.
+detailed_route \
+    -output_drc $build/reports/5_2_route_drc.rpt \
+    -droute_end_iter 16 \
+    -verbose 1
 
 # ASAP7 has no antenna rules; a repair would cost another detailed route.
 set antennas [check_antennas -report_file $build/reports/5_2_antennas.txt]
@@ -76,7 +39,14 @@ while {[gets $drc line] >= 0} {
 }
 close $drc
 
+# A route with violations left does not pass on: the database is written
+# under another name, for reading, and the stage fails.
+if {$violations > 0} {
+    write_db $build/5_2_detail_route_unclean.odb
+    error "routing: $violations router violations left after the router's last iteration ($build/reports/5_2_route_drc.rpt); the database is $build/5_2_detail_route_unclean.odb"
+}
+
 # The database and DEF are written before any extraction, which would drop
 # the router's patches.
 write_def $build/5_2_detail_route.def
-save_stage 5_2_detail_route [list router_violations $violations antenna_violations $antennas route_retries $route_retries]
+save_stage 5_2_detail_route [list router_violations $violations antenna_violations $antennas]

@@ -17,12 +17,10 @@ if {[dict exists $repair clean]} {
 read_db $build/${eco}_repaired.odb
 set block [ord::get_db_block]
 
-# The router stops after its 7th pass, before its first on stubborn tiles:
-# in run 22 it reached 1 violation in its 8th and held it through its 30th,
-# at 1 to 2 minutes a pass; on run 25's route, whose violations sit by the
-# grid's M3 via landings and in the scalar file's M2, the routing stage's
-# second pass held 44.6 GB at four threads in such a pass, and the first
-# pass was killed out of memory in one at eight.
+# The router runs to its 16th iteration at most, as the routing stage's does,
+# and stops earlier once no violation is left. On a routed database it can
+# stop with DRT-1231 on a pin that no change touched: drt_retry.tcl then
+# destroys that pin's net and routes again.
 
 source flow/scripts/drt_retry.tcl
 
@@ -33,7 +31,7 @@ if {[dict get $repair nets_routed_again] == 0} {
 } else {
     set_thread_count 8
     set route_retries [route_retrying $build/logs/${eco}_route.log \
-        -output_drc $build/reports/${eco}_route_drc.rpt -droute_end_iter 7 -verbose 1]
+        -output_drc $build/reports/${eco}_route_drc.rpt -droute_end_iter 16 -verbose 1]
 
     set violations 0
     set drc [open $build/reports/${eco}_route_drc.rpt]
@@ -43,6 +41,12 @@ if {[dict get $repair nets_routed_again] == 0} {
         }
     }
     close $drc
+    # A route with violations left does not pass on: the database is written
+    # under another name, for reading, and the round fails.
+    if {$violations > 0} {
+        write_db $build/${eco}_unclean.odb
+        error "routing: $violations router violations left after the router's last iteration ($build/reports/${eco}_route_drc.rpt); the database is $build/${eco}_unclean.odb"
+    }
 }
 
 set fillers {}
