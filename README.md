@@ -56,9 +56,14 @@ is that of run 32's synthesis, of the CORDIC text before the last stage was
 read through functions (commit f8308d8); sign-off's rtl check proves the
 final netlist equal to the RTL of this commit. A clean `make` of this commit
 synthesizes that text to 112,133 cells (run 32's: 112,285), within the fixed
-outline; run 35 took that synthesis through the detailed route, whose router
-left 16 violations, four of them in the scalar file that stay to the final
-database and fail sign-off's routing check there (`signoff/pending`).
+outline. The routing stage runs the router once, to its 16th iteration at
+most, and fails when any violation is left; so do the routes of the ECO and
+mending rounds (`flow/scripts/7_1_eco_route.tcl`). A clean `make signoff` of
+this commit therefore either routes to no violation or stops at the failing
+route; it has not yet been run to the end (run 36 reached the clock tree).
+Under the earlier stage, which stopped after the 13th iteration whatever was
+left, a clean `make signoff` of commit 6ab84b2 failed sign-off's routing
+check on four items in the scalar file (run 35, `signoff/pending`).
 
 ## Targets and results
 
@@ -78,7 +83,7 @@ Figures are run 34's unless a row names another run.
 | hold at FF | 8 ps uncertainty | +0.26 ps at FF, +5.8 ps at TT, +13.8 ps at SS, in both modes; **met** | sign-off of run 34 |
 | slew | 320 ps | no pin over the limit at any corner or mode | sign-off of run 34 |
 | routing, DRC, LVS | clean | 0 router violations (the mending round's route, 6 iterations); sign-off's routing (0 opens, 0 shorts, 0 nets above M7), drc and lvs pass | sign-off of run 34 |
-| routing on a clean make | clean | 16 router violations after the detailed route of this commit's synthesis; four routing items fail sign-off on a clean `make signoff` of commit 6ab84b2; **missed** (`signoff/pending`) | run 35 |
+| routing on a clean make | clean | not yet measured for this commit: its routing stage (to the 16th iteration, failing with any violation left) has not run on a clean make; under the earlier stage, 16 router violations after the 13th iteration and four routing items failing sign-off on a clean `make signoff` of commit 6ab84b2; **open** (`signoff/pending`) | runs 35, 36 |
 | static IR drop | within 3% per rail | 1.05% on VDD, 1.08% on VSS, with ideal supplies at the M9 pins | sign-off of run 34 |
 | clock | port skew within 5% of the period, clock slew within 60 ps | clocks check 10 of 10: clock slew at most 31.6 ps at TT; port skew 43.5 ps at SS against 52.1 | sign-off of run 34 |
 | outline | 1.5 : 1, 48% starting utilization | 232.47 x 154.98 um (36,028.2 um2), fixed in the floorplan stage; 51.5% after global placement, 53.2% at the final stage | runs 14, 32, 33 |
@@ -97,7 +102,7 @@ Figures are run 34's unless a row names another run.
 | `tb/` | top-level testbench and the model of `fakeram7_128x64` |
 | `tests/` | bench cases (`tests/cases/`, written by `tests/gen_cases.py`), unit tests (`tests/units/`), bad inputs for the project's own checks (`tests/faults/`) |
 | `model/` | bit-exact reference model, assembler, SVD program and model checks |
-| `flow/` | constraints by mode, ORFS synthesis settings and the Tcl stages from floorplan on |
+| `flow/` | constraints by mode, ORFS synthesis settings and the Tcl stages from floorplan on; `flow/retired/` holds scripts that no stage runs, each named in this README with the commit at which it runs |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification (reStructuredText) |
@@ -153,8 +158,9 @@ Closed:
   check's `constrained shift` passes on run 32's stitched database;
 - the four-state simulation (`checks/four_state`, Icarus): no control output
   or control state unknown after reset (`CHECK four_state 0 0 PASS` on this RTL; it fails to build on the RTL before commit f8308d8);
-- CI through global placement and the scan stitch, 25.4 minutes at commit 5ed0a5b on a clean
-  clone with an empty HOME.
+- CI through global placement and the scan stitch on a clean clone with an
+  empty HOME: 25.4 minutes at commit 5ed0a5b, 39.0 minutes at commit ebcb364
+  with a flow run beside it.
 
 On run 34 (run 32's layout after the mending and hold rounds):
 
@@ -180,21 +186,26 @@ Open, each with its figure:
 - The block has 112,285 cells at run 32's synthesis (99,325 by sign-off's
   count, against its bar of 75,000 for a plan of 50,000); the chase
   (22,101), the scalar file (19,003) and the lanes (16,248) lead.
-- Routing on a clean `make`: the detailed route of this commit's synthesis
-  (run 35) stops after the router's 13th iteration with 16 violations, and
-  the flow repairs none of its own. On the final database of a clean
-  `make signoff` of commit 6ab84b2, sign-off's routing check fails on the two
-  places in the scalar file that run 35's report names: three
-  Lef58EolKeepOut markers on M2 (148.27, 104.33 um) and three on M4
-  (148.60, 102.96 um), one Lef58SpacingEndOfLine on M2, and one more item,
-  taken as Lef58SpacingEndOfLine on M4 from run 35's report; all four are on
-  `signoff/pending`. Two repairs by routing again on run 35's database left
-  60 and 341 violations, and neither is in the flow (run 35).
-- The layout of run 34 has run 32's synthesis of the CORDIC text before
-  commit f8308d8 for its netlist; this commit's synthesis was taken only as
-  far as the detailed route (run 35). A clean `make signoff`
-  takes about 8 hours at eight threads, and the mending round's detailed
-  route adds about 50 minutes.
+- Routing on a clean `make`: whether this commit's synthesis routes to no
+  violation by the router's 16th iteration is not known; run 36, a clean
+  `make` of this commit, reached the clock tree and did not reach the
+  routing stage. Under the earlier routing stage, which stopped after the
+  13th iteration, run 35 left 16 violations, and on the final database of a
+  clean `make signoff` of commit 6ab84b2 sign-off's routing check failed on
+  two places in the scalar file: three Lef58EolKeepOut markers on M2
+  (148.27, 104.33 um) and three on M4 (148.60, 102.96 um), one
+  Lef58SpacingEndOfLine on M2, and one more item, taken as
+  Lef58SpacingEndOfLine on M4 from run 35's report; all four stay on
+  `signoff/pending` until a clean `make signoff` passes the routing check.
+  Two repairs by routing again on run 35's database left 60 and 341
+  violations; the repair stage is kept, outside the build and CI, as
+  `flow/retired/route_repair.tcl`, which runs at commit aa0272e.
+- The last finished layout is run 34, of commit e6e97c6's flow and
+  synthesis (run 32) taken on through the mending and hold rounds; its
+  netlist is run 32's synthesis of the CORDIC text before commit f8308d8.
+  A clean `make signoff` takes about 9 hours at eight threads (run 36: 4 h
+  from synthesis into the clock tree's timing repair; run 35: 2 h 34 min for
+  the routing stage's first 13 iterations), longer than one working session.
 - The mending round routes its nets again among the finished wires, and such
   a net reads worse than the tree's or the global route's own: on runs 33
   and 34 the CORDIC branch net gave its far leaves 190.6 ps of slew at SS where the
