@@ -322,14 +322,14 @@ of each run gives its cause and its outcome.
      - 16 router violations after the 13th iteration (60 and 341 after the two repairs)
      - 15,189
    * - :doc:`36_clean_make_full_route`
-     - a clean make of commit ebcb364 (routing stage to the 16th iteration, failing with violations left), stopped by the session's end in the clock tree's setup repair
-     - 121,012 at detailed placement
-     - -41.9 detailed placement
-     - -14,617 detailed placement
-     - 0.0 detailed placement
+     - a clean make of commit ebcb364 (routing stage to the 16th iteration, failing with violations left), not routed within the session (global route started after the clock tree)
+     - 124,119 at the clock tree
+     - -59.1 clock tree
+     - -27,285 clock tree
+     - +9.9 clock tree
      - not routed
      - not routed
-     - 14,768
+     - 15,093
 
 From run 13 on, the placed WNS of the gate (``make placement-gate``) is on
 the fitted global-route estimate with an ideal clock, and from run 14 on the

@@ -60,7 +60,7 @@ outline. The routing stage runs the router once, to its 16th iteration at
 most, and fails when any violation is left; so do the routes of the ECO and
 mending rounds (`flow/scripts/7_1_eco_route.tcl`). A clean `make signoff` of
 this commit therefore either routes to no violation or stops at the failing
-route; it has not yet been run to the end (run 36 reached the clock tree).
+route; it has not yet been run to the end (run 36 reached global route).
 Under the earlier stage, which stopped after the 13th iteration whatever was
 left, a clean `make signoff` of commit 6ab84b2 failed sign-off's routing
 check on four items in the scalar file (run 35, `signoff/pending`).
@@ -188,8 +188,8 @@ Open, each with its figure:
   (22,101), the scalar file (19,003) and the lanes (16,248) lead.
 - Routing on a clean `make`: whether this commit's synthesis routes to no
   violation by the router's 16th iteration is not known; run 36, a clean
-  `make` of this commit, reached the clock tree and did not reach the
-  routing stage. Under the earlier routing stage, which stopped after the
+  `make` of this commit, reached global route and did not reach the
+  detailed route within the session. Under the earlier routing stage, which stopped after the
   13th iteration, run 35 left 16 violations, and on the final database of a
   clean `make signoff` of commit 6ab84b2 sign-off's routing check failed on
   two places in the scalar file: three Lef58EolKeepOut markers on M2
@@ -203,8 +203,8 @@ Open, each with its figure:
 - The last finished layout is run 34, of commit e6e97c6's flow and
   synthesis (run 32) taken on through the mending and hold rounds; its
   netlist is run 32's synthesis of the CORDIC text before commit f8308d8.
-  A clean `make signoff` takes about 9 hours at eight threads (run 36: 4 h
-  from synthesis into the clock tree's timing repair; run 35: 2 h 34 min for
+  A clean `make signoff` takes 9 to 12 hours at eight threads (run 36: 5 h
+  from synthesis to the end of the clock tree; run 35: 2 h 34 min for
   the routing stage's first 13 iterations), longer than one working session.
 - The mending round routes its nets again among the finished wires, and such
   a net reads worse than the tree's or the global route's own: on runs 33
